@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. interface.rst : MMTP ports, registers and access rules
+.. ===========================================================================
+
+=========================
+Buxton-MMTP Interface
+=========================
+
+1 Top ports
+===========
+
+Every port of ``mmtp`` is listed below. Clocked ports are sampled or driven
+on the rising edge of their clock.
+
+=====================  =====  ======  =========  ==================================
+Port                   Dir    Width   Clock      Description
+=====================  =====  ======  =========  ==================================
+core_clk               in     1                  core clock, 733.8 ps
+core_rst_n             in     1       core_clk   synchronous reset, active low
+ctrl_clk               in     1                  control clock, 1467.6 ps
+ctrl_rst_n             in     1       ctrl_clk   synchronous reset, active low
+hit_valid              in     8       core_clk   lane p carries a hit
+hit_strip              in     104     core_clk   lane p strip in bits 13p+12 to 13p
+hit_bc_strobe          in     1       core_clk   crossing strobe
+hit_bc_id              in     12      core_clk   crossing number, read with the strobe
+seg_valid              out    1       core_clk   seg_word holds a segment
+seg_word               out    32      core_clk   segment word
+s_axi_awvalid          in     1       ctrl_clk   AXI4-Lite write address
+s_axi_awready          out    1       ctrl_clk
+s_axi_awaddr           in     16      ctrl_clk   byte address
+s_axi_wvalid           in     1       ctrl_clk   AXI4-Lite write data
+s_axi_wready           out    1       ctrl_clk
+s_axi_wdata            in     32      ctrl_clk
+s_axi_wstrb            in     4       ctrl_clk
+s_axi_bvalid           out    1       ctrl_clk   AXI4-Lite write response
+s_axi_bready           in     1       ctrl_clk
+s_axi_bresp            out    2       ctrl_clk
+s_axi_arvalid          in     1       ctrl_clk   AXI4-Lite read address
+s_axi_arready          out    1       ctrl_clk
+s_axi_araddr           in     16      ctrl_clk   byte address
+s_axi_rvalid           out    1       ctrl_clk   AXI4-Lite read data
+s_axi_rready           in     1       ctrl_clk
+s_axi_rdata            out    32      ctrl_clk
+s_axi_rresp            out    2       ctrl_clk
+scan_en                in     1       both       scan shift enable
+scan_in                in     40      both       chain inputs
+scan_out               out    40      both       chain outputs
+=====================  =====  ======  =========  ==================================
+
+Lane p of the hit ports belongs to plane p. Planes 0 to 3 are horizontal,
+planes 4 and 5 are U, and planes 6 and 7 are V. ``seg_valid`` is high for
+one cycle per segment word, and ``seg_word`` is 0 when ``seg_valid`` is low.
+The segment port has no back-pressure. Scan chains 0 to 31 run through the
+tiles, chains 32 to 38 through the top's core registers and chain 39
+through its control registers.
+
+2 Tile ports
+============
+
+The ports of ``mmtp_tile`` are listed below. Every input is registered at
+the tile and every output comes from a register.
+
+=============  =====  ======  ===================================================
+Port           Dir    Width   Description
+=============  =====  ======  ===================================================
+core_clk       in     1       core clock
+core_rst_n     in     1       reset, registered again inside
+tile_id        in     4       tile index, tied at the top
+bus_valid      in     8       broadcast lane valid
+bus_road       in     72      lane p bin in bits 9p+8 to 9p
+bus_offset     in     72      lane p offset in bits 9p+8 to 9p, two's complement
+bus_close      in     1       the window before this cycle has closed
+thr_h          in     3       horizontal threshold
+thr_s          in     3       stereo threshold
+cand_valid     out    1       candidate slot holds a candidate
+cand_road      out    9       global road index
+cand_mask      out    8       plane mask
+cand_sum_h     out    9       horizontal offset sum, two's complement
+cand_sum_u     out    8       U offset sum
+cand_sum_v     out    8       V offset sum
+scan_en        in     1       scan shift enable
+scan_in        in     2       chain inputs
+scan_out       out    2       chain outputs
+=============  =====  ======  ===================================================
+
+``bus_close`` high in a cycle means that the state built up before this
+cycle is a finished crossing, and that this cycle's hits start the next
+one. The tile presents its best candidate ``TILE_LATENCY`` cycles after the
+cycle in which ``bus_close`` is at its pins, and the second in the cycle
+after. Both slots are present for every crossing, with ``cand_valid`` low
+where there is no candidate.
+
+3 Control port
+==============
+
+The control port is an AXI4-Lite slave with 32-bit data and a 16-bit byte
+address. It holds one access at a time. Write address and write data are
+accepted in either order or together. The two low address bits are ignored.
+
+3.1 Responses
+-------------
+
+The responses are listed below.
+
+===========================================  ==========  ==================
+Case                                         Response    Effect
+===========================================  ==========  ==================
+register or table access                     OKAY        performed
+write with ``s_axi_wstrb`` other than 0xF    SLVERR      none
+address not in the map                       DECERR      none, reads 0
+access in flight at a core reset (5.2 of     SLVERR      see the
+the specification)                                       specification
+===========================================  ==========  ==================
+
+3.2 Order of accesses
+---------------------
+
+Accesses are performed one at a time in the order in which the slave
+accepts them, so two accesses to one address take effect in that order and
+a read after a write returns the written value. When a complete write (its
+address and data) and a read are both waiting while the slave is idle, the
+write is served first. A register write takes effect in the core domain
+before its response. Hits that are in the mapper or the tiles at that time
+may be handled with either the old or the new value. The order between a
+control access to a table and the fit's reads is given in section 4.2 of
+the specification.
+
+4 Register map
+==============
+
+The registers are listed below. All are 32 bits wide. Bits not listed read
+0 and ignore writes.
+
+=========================  ======  ======  ================  ====================================
+Address                    Name    Access  Reset             Fields
+=========================  ======  ======  ================  ====================================
+0x0000                     ID      RO      0x4D4D5450        [31:0] identifier
+0x0004                     THRESH  RW      0x00000033        [2:0] THR_H, [6:4] THR_S
+0x0010                     IGNSTB  RC      0                 [15:0] IGNORED_STROBES
+0x0014                     SHORTX  RC      0                 [15:0] SHORT_CROSSINGS
+0x0018                     DROPHT  RC      0                 [15:0] DROPPED_HITS
+0x001C                     RANGEH  RC      0                 [15:0] RANGE_DROPS
+0x0100 + 0x10 p            ALIGN   RW      0                 [13:0] signed alignment offset
+0x0104 + 0x10 p            STEREO  RW      0                 [13:0] signed stereo shift
+0x0108 + 0x10 p            INVZ    RW      0x00008000        [15:0] unsigned 1/z, gain INVZ / 2^15
+0x1000 + 0x400 t + 4 i     TABLE   RW      kept              entry i of table t
+=========================  ======  ======  ================  ====================================
+
+Plane p runs from 0 to 7. The tables t are 0 RECIP_H, 1 RECIP_P, 2 ATAN_TH,
+3 ATAN_PHI and 4 ATAN_DEF, each with entries i from 0 to 255. The table
+contents are kept through both resets and are undefined after scan.
+
+4.1 Counters
+------------
+
+The four counters (access RC) count up by one for each event and stop at
+0xFFFF. DROPPED_HITS counts each dropped lane, so it can rise by up to 8 in
+one cycle, and stops at 0xFFFF. A write of any data clears a counter. An
+event in the cycle of the clearing write is lost. The core reset clears
+them.
+
+4.2 Thresholds
+--------------
+
+THR_H and THR_S hold any value written. Values outside 1 to 4 are not
+refused. Every candidate needs at least one horizontal, one U and one V
+hit, so THR_H of 0 acts as 1 and THR_S of 0 or 1 acts as 2. Values 5 to 7
+can never be met, so no road is a candidate while such a value is set.

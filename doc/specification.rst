@@ -1,0 +1,515 @@
+.. ===========================================================================
+.. specification.rst : MMTP block specification
+.. ===========================================================================
+
+=====================================
+Buxton-MMTP Block Specification
+=====================================
+
+1 Overview
+==========
+
+The MMTP is the Micromegas trigger processor for one small-wheel sector. It
+is one partition of the sector trigger ASIC, built on ASAP7. Hits from eight
+detector planes are turned into local slopes, accumulated in 384 roads spread
+over 16 identical road-finder tiles, merged, fitted through five table SRAMs
+and sent to the sector logic as one 32-bit segment word per cycle.
+
+The block runs on two related clocks. The core clock (``core_clk``,
+1362.7 MHz, 34 cycles per bunch crossing of 40.079 MHz) carries all the
+datapath. The control clock (``ctrl_clk``, half the core rate, rising edges
+aligned) carries the AXI4-Lite control port.
+
+The design has two levels. The tile ``mmtp_tile`` is hardened once and placed
+16 times as ``u_tile_0`` to ``u_tile_15``. The top ``mmtp`` holds everything
+else, the five SRAMs and the tiles. The ports and registers are given in the
+MMTP Interface document, and the integration rules in the MMTP Integration
+Notes.
+
+1.1 Main figures
+----------------
+
+The main figures of the block are listed below.
+
+=============================  ===================================
+Figure                         Value
+=============================  ===================================
+Core clock                     1362.7 MHz (733.8 ps)
+Control clock                  681.4 MHz (1467.6 ps)
+Hit lanes                      8, one per plane, 13-bit strip
+Roads                          16 x ``ROADS_PER_TILE`` (384)
+Road width                     ceil(8192 / roads) codes (22)
+Throughput                     one hit per lane per cycle
+Segments per crossing          at most 4
+Latency                        at most 40 core cycles (section 3.6)
+Table SRAMs                    5 x 256 x 32, single port
+Corners                        SS 0.63 V 100 C (setup), FF (hold)
+=============================  ===================================
+
+1.2 Sizing parameter
+--------------------
+
+``ROADS_PER_TILE`` in ``mmtp_pkg`` sets the size. Its default is 24 and its
+accepted range is 12 to 26. Every other size follows from it, as shown
+below for the default.
+
+===================  ===========================================  =======
+Quantity             Rule                                         Default
+===================  ===========================================  =======
+TOTAL_ROADS          16 x ROADS_PER_TILE                          384
+BIN_WIDTH (W)        ceil(8192 / TOTAL_ROADS)                     22
+BIN_HALF (H)         floor(W / 2)                                 11
+Road centre c(g)     g x W + H                                    g x 22 + 11
+Roads held by tile   ROADS_PER_TILE + 2 guard roads               26
+===================  ===========================================  =======
+
+2 Data formats
+==============
+
+2.1 Slope
+---------
+
+A slope is an unsigned 13-bit value with 13 fractional bits (0 to 8191
+codes). The bin of a slope s is b = floor(s / W), and its offset is
+o = s - c(b), which lies in -H to W - 1 - H (-11 to 10 at the default).
+
+2.2 Broadcast lane
+------------------
+
+Each of the eight lanes of the broadcast bus carries the fields below. The
+bus is 8 x 19 = 152 bits, plus one close flag (``bus_close``).
+
+=========  =====  ===========================================
+Field      Bits   Meaning
+=========  =====  ===========================================
+valid      1      the lane carries a hit in this cycle
+road       9      bin b of the hit
+offset     9      o, two's complement
+=========  =====  ===========================================
+
+2.3 Candidate
+-------------
+
+A tile sends each candidate as the record below.
+
+=========  =====  ===========================================
+Field      Bits   Meaning
+=========  =====  ===========================================
+valid      1      a candidate is present in this slot
+road       9      global road index g
+mask       8      plane mask, bit p set when plane p has a hit
+sum_h      9      signed sum of horizontal offsets (planes 0 to 3)
+sum_u      8      signed sum of U offsets (planes 4 and 5)
+sum_v      8      signed sum of V offsets (planes 6 and 7)
+=========  =====  ===========================================
+
+2.4 Segment word
+----------------
+
+The segment word is packed as follows.
+
+=========  ========  =======================================
+Field      Bits      Meaning
+=========  ========  =======================================
+theta      [31:24]   unsigned, from the theta table
+phi        [23:18]   unsigned, from the phi table
+defl       [17:13]   signed deflection, from the deflection table
+road       [12:4]    global road index g
+crossing   [3:0]     low four bits of the crossing number
+=========  ========  =======================================
+
+3 Operation
+===========
+
+3.1 Crossing windows
+--------------------
+
+A crossing window opens on a cycle in which ``hit_bc_strobe`` is taken. That
+cycle is slot 0 of the window, and the crossing takes ``hit_bc_id`` of that
+cycle as its number. The window holds slots 0 to 33 and closes after slot 33
+unless a strobe closes it earlier. The rules for a strobe taken in slot k of
+an open window are listed below.
+
+===========  ==================================================================
+Slot k       Outcome
+===========  ==================================================================
+no window    a new window opens
+1 to 4       the strobe is ignored and IGNORED_STROBES is counted
+5 to 33      the window closes, SHORT_CROSSINGS is counted, a new window opens
+===========  ==================================================================
+
+A strobe that arrives at slot 34 of a window (the cycle after slot 33) finds
+no window open and simply opens the next one, so a regular train of strobes
+every 34 cycles gives back-to-back windows with no gap. A hit belongs to the
+window that is open in its cycle, including slot 0 of a new window. A valid
+lane in a cycle with no open window is dropped, and DROPPED_HITS counts each
+such lane. Every window gives one crossing, also when it holds no hit.
+
+3.2 Mapper
+----------
+
+For a hit with strip address ``s`` on plane p, the mapper computes the
+values below, with ALIGN, STEREO and INVZ taken from plane p's registers.
+
+=============  ======================================================
+Step           Rule
+=============  ======================================================
+position       x = s + ALIGN + STEREO (signed, 16 bits)
+product        y = x * INVZ (INVZ unsigned 16 bits, product signed)
+slope          s' = floor(y / 2^15)
+range          a hit with s' < 0 or s' > 8191 is dropped and counted
+                 in RANGE_DROPS
+bin, offset    b = floor(s' / W), o = s' - c(b)
+=============  ======================================================
+
+INVZ = 0x8000 is a gain of exactly one. The mapper keeps the lane order, and
+the hits of one cycle stay together in one cycle down to the tiles.
+
+3.3 Roads
+---------
+
+Road g (global index, 0 to TOTAL_ROADS - 1) accepts a hit of bin b when b is
+g - 1, g or g + 1, with the corrected offset o + (b - g) x W. Each road holds
+the state below, which is cleared at the start of each window.
+
+============  =======================================================
+State         Rule
+============  =======================================================
+mask[p]       set by the first accepted hit of plane p
+sum_h         sum of corrected offsets of accepted hits on planes 0 to 3
+sum_u         the same for planes 4 and 5
+sum_v         the same for planes 6 and 7
+own           set when an accepted hit on planes 0 to 3 has b = g
+============  =======================================================
+
+A hit on plane p is accepted only while mask[p] is clear, so the first hit
+per plane wins. Hits of one cycle on different planes are all accepted. The
+next cycle's hits see the mask as updated by this cycle's hits. Hits of the
+first cycle of a window are accumulated into the cleared state, so
+back-to-back windows lose no hit.
+
+3.4 Candidates and duplicate removal
+------------------------------------
+
+With nH = popcount(mask[3:0]) and nS = popcount(mask[7:4]), road g is a
+candidate when all of the following hold.
+
+* nH >= THR_H and nS >= THR_S (the threshold register fields).
+* mask[3:0], mask[5:4] and mask[7:6] are each non-zero.
+* own is set.
+
+The non-zero rule gives every average of the fit a divisor, whatever the
+thresholds. The outcome of thresholds outside 1 to 4 is given in the MMTP
+Interface, section 4.2.
+
+The own rule keeps a road that lies between two tracks from taking both
+their hits and replacing them with a segment where no track passed. A road
+without a horizontal hit in its own bin is never a candidate.
+
+The rank key of a candidate is compared in this order.
+
+1. The higher hit count popcount(mask).
+2. The smaller magnitude of sum_h (the road whose centre lies closest to the
+   track).
+3. The lower global road index.
+
+The key is a strict order, because road indices differ. A candidate is
+dropped when road g - 1 or road g + 1 is a candidate with a higher key. The
+rule is applied over the whole sector, across tile boundaries too. Each tile
+therefore holds one guard road beyond each end (global indices
+tile x ROADS_PER_TILE - 1 and (tile + 1) x ROADS_PER_TILE), accumulated from
+the same broadcast by the same rules. Guard roads are compared but never
+sent. Road -1 and road TOTAL_ROADS can never be candidates, since no hit has
+their own bin.
+
+3.5 Selection and merge
+-----------------------
+
+Each tile sends its best two surviving candidates, best first, in two
+consecutive slots. The merge collects the 32 slots of a crossing and keeps
+the best four candidates by key, in key order. A crossing gives zero to four
+segment words, best first, on consecutive cycles. A third survivor in one
+tile is not sent, which is the defined limit of a tile.
+
+3.6 Fit
+-------
+
+For a candidate with road g, mask m and sums SH, SU and SV, with nH,
+nU = popcount(m[5:4]) and nV = popcount(m[7:6]), the fit computes the
+values below. All divisions round toward minus infinity (floor), so each
+average slope is the true average truncated toward zero.
+
+=====  =====================================================================
+Name   Rule
+=====  =====================================================================
+sH     c(g) + floor(SH / nH)
+sS     c(g) + floor((SU x nV + SV x nU) / (2 x nU x nV))
+d      floor((SU x nV - SV x nU) / (nU x nV))
+p      sH x sS (26 bits, unsigned)
+dd     sS - sH (signed)
+=====  =====================================================================
+
+The U and V averages keep their fractions until the stereo mean and the
+difference are formed, so each is truncated once. The table reads follow.
+sat8(x) is x limited to -128 to 127, and "+ 128" turns it into an unsigned
+index.
+
+==========  ==========================  ===============================
+Table       Index                       Use of the 32-bit entry E
+==========  ==========================  ===============================
+RECIP_H     sH[12:5]                    r1 = E[17:0]
+RECIP_P     p[25:18]                    r2 = E[17:0]
+ATAN_TH     sH[12:5]                    theta = E[31:24]
+ATAN_PHI    sat8((d x r1) >>> 12) + 128 phi = E[31:26]
+ATAN_DEF    sat8((dd x r2) >>> 15) + 128  defl = E[31:27]
+==========  ==========================  ===============================
+
+The contents are computed by the reference model, each value rounded half to
+even to an integer and written as a 32-bit word. With i the table index and
+rhe() the rounding, they are listed below.
+
+==========  ===============================================================
+Table       Entry
+==========  ===============================================================
+RECIP_H     rhe(2^20 / (32 i + 16))
+RECIP_P     rhe(2^17 / (1 + (i + 0.5) / 256))
+ATAN_TH     rhe(atan((32 i + 16) / 8192) x 2^32 / (pi / 4))
+ATAN_PHI    rhe((atan((i - 127.5) / 256) + pi / 4) x 2^32 / (pi / 2))
+ATAN_DEF    rhe(atan((i - 127.5) / 2^15) x 2^39), two's complement
+==========  ===============================================================
+
+An entry that rounds to 2^32 or above (ATAN_PHI) is stored as 0xFFFFFFFF,
+and one that rounds to 2^31 or above in ATAN_DEF as 0x7FFFFFFF. The
+hardware uses only the bits named in the first table, so any contents give
+a defined word.
+
+3.7 Latency
+-----------
+
+The last input slot of a crossing is slot 33 of its window, or the cycle
+before the strobe that closes it early. Latency is counted from the core
+cycle of the last input slot at the ports to the cycle in which the last
+segment word of that crossing is at the output ports, and must be at most
+40 cycles. A window cannot be emitted before it has closed, so a crossing
+whose hits come early in the window waits for the window end.
+
+The pipeline depths are listed below.
+
+============================  ======  =======
+Unit                          Level   Cycles
+============================  ======  =======
+Ingest                        top     1
+Mapper                        top     5
+Broadcast                     top     2
+Road finder, rank, select     tile    TILE_LATENCY + 1
+Merge                         top     5
+Merge to fit transfer         top     2
+Fit                           top     9
+Output                        top     1 + 3
+============================  ======  =======
+
+The measured figure is the testbench's ``latency_cycles``.
+
+4 Control
+=========
+
+4.1 Register bus
+----------------
+
+The AXI4-Lite slave runs on ``ctrl_clk`` and holds one access at a time. It
+passes the access to the core domain over a request and acknowledge
+handshake. Because the two clocks are related, every path between them is
+timed in one core period, with no synchronizer. The core side performs
+register accesses at once and table accesses in the first cycle in which
+the fit does not use that SRAM. The fit reads a table at most four times in
+a window of at least five cycles, so a table access waits at most four core
+cycles.
+
+4.2 Table access
+----------------
+
+A control write of a table entry takes effect in the SRAM before its write
+response. A control read returns the entry as held at the cycle of the read.
+The fit and the control port never use one SRAM in the same cycle. The fit
+has priority. A table written while traffic flows can give either the old or
+the new entry to the segments of the crossings that are in the fit at that
+time.
+
+5 Resets
+========
+
+5.1 Domains
+-----------
+
+Each clock has its own synchronous, active-low reset. ``core_rst_n`` is
+sampled on ``core_clk`` and ``ctrl_rst_n`` on ``ctrl_clk``, first into a
+register at the port. The registered core reset is registered again in each
+region of the top and at each tile input, so the reset net is an ordinary
+timed path.
+
+The effects of each reset are listed below.
+
+==================================  =============  =============
+Item                                core_rst_n     ctrl_rst_n
+==================================  =============  =============
+Windows, roads, pipelines           cleared        kept running
+Counters and core registers         reset values   kept
+Table contents                      kept           kept
+AXI slave state                     see 5.2        cleared
+Register bus handshake              cleared        cleared
+==================================  =============  =============
+
+5.2 Transfers around a reset
+----------------------------
+
+Hits and strobes are taken only at a core edge at which ``core_rst_n`` is
+sampled high. The control port accepts a transfer at a ``ctrl_clk`` edge
+only if ``ctrl_rst_n`` was sampled high at the previous ``ctrl_clk`` edge
+and ``core_rst_n`` was sampled high at the core edge one core cycle before
+this edge. So the port is closed from the first edge at which either domain
+is in reset, and a master that sets VALID in the first cycle after a reset
+ends is served then or later.
+
+An access that the slave has accepted and the core has not yet performed
+when the core reset is asserted is completed with SLVERR and has no effect.
+An access that the core has performed but whose acknowledge has not reached
+the slave is also completed with SLVERR. For a register this leaves the
+reset value. For a table write it leaves the addressed entry holding either
+the old or the new value, and software must write it again. A read answered
+with SLVERR returns 0.
+
+A control reset clears the slave and both sides of the handshake. A request
+that the core has not started is dropped, and one that it has started is
+finished in the core without a response. Neither reset can replay an old
+request or start one that was never sent.
+
+5.3 Minimum lengths
+-------------------
+
+The minimum lengths below clear every pipeline stage, the reset
+distribution and the handshake on both sides.
+
+==============  ======================  ======================================
+Reset           Minimum length          Reason
+==============  ======================  ======================================
+core_rst_n      16 core_clk cycles      3 stages of distribution, 8 of the
+                                        longest valid pipeline, margin
+ctrl_rst_n      8 ctrl_clk cycles       2 stages of distribution and the
+                                        handshake, margin
+==============  ======================  ======================================
+
+The two resets can be asserted and released in any order and at any time.
+
+6 Memories
+==========
+
+The five tables are single-port 256 x 32 SRAMs of the kit,
+``fakeram7_256x32``, each behind the wrapper ``mmtp_sram_256x32``. Chip
+enable is forced low while ``scan_en`` is high and while the registered core
+reset is asserted, gated after the last register so that no edge in reset or
+scan can write. Table contents are undefined after any scan operation and
+must be written again. Read data goes straight into a register, because
+clock-to-output is 218 ps at the typical-only view plus its 10% derate.
+
+7 Clocks
+========
+
+The two clocks and their sinks are listed below.
+
+===========  ===========  ================================================
+Clock        Period       Sinks
+===========  ===========  ================================================
+core_clk     733.8 ps     tiles, SRAMs, ingest, mapper, merge, fit, core
+                          side of the register bus and register banks
+ctrl_clk     1467.6 ps    AXI4-Lite slave, control side of the register bus
+both, shift  10 ns        scan chains, one clock per chain
+===========  ===========  ================================================
+
+The chip divides ``ctrl_clk`` from ``core_clk`` with rising edges aligned.
+The two clock pins must rise within 20 ps of each other, which the
+constraints add as uncertainty between the clocks on top of 22 ps (setup)
+and 8 ps (hold). The control tree is far shallower than the core tree, so it
+gets a delay stage at its root that matches its insertion to the core
+tree's at the register-bus registers. Every clock gate is the kit's ICG
+behind ``mmtp_clock_gate``, with its test enable on ``scan_en``.
+
+8 Floorplan
+===========
+
+Data enters at the notch in the south-east, spreads to every tile, returns
+to the merge near the notch and leaves on the west edge. The floorplan
+follows that flow. The outline is an L, with the notch cut from the
+south-east corner at 35% of the width and 40% of the height. The front-end
+link receivers sit in the notch.
+
+The top's logic lies in two regions. The hub is an L-shaped band along the
+notch's two inner edges, with the ingest, the mapper, the broadcast root at
+the inner corner and the merge. The west strip runs the full height of the
+west edge, with the control logic at its north end beside the AXI pins, the
+five SRAMs in one column (pins facing east), the fit beside them and the
+segment registers at the west pins.
+
+The 16 tiles sit in four rows. Rows 1 and 2 hold three tiles each, between
+the west strip and the hub's vertical arm. Rows 3 and 4 hold five tiles
+each, across the full width above the hub's horizontal arm. Rows are
+mirrored in pairs, so every tile's pin edge faces one of two bus channels
+(A between rows 1 and 2, B between rows 3 and 4). Channels between tiles
+are 8 um wide, at most 12 um, and carry only the top's wiring, repeaters
+and clock buffers.
+
+8.1 Sizes
+---------
+
+The first estimate follows. The sizes are derived from synthesis as tile
+area = tile cell area / 0.70 and top regions = (top cell area + SRAM area)
+/ 0.62, and the outline then follows from the notch ratios.
+
+======================  ================================================
+Quantity                First estimate
+======================  ================================================
+Tile                    18,000 cells, 3,470 um2 at 70%, about 73 x 47.5 um
+Top own logic           30,000 cells and five SRAMs, 9,400 um2 at 62%
+Outline                 about 427 x 222 um, notch 150 x 89 um
+Hub                     vertical arm 13 um, horizontal arm 22 um
+West strip              22 um wide, SRAM column 5 x 42 um tall
+======================  ================================================
+
+Top utilization is the top's own cells and SRAMs over the hub and west strip
+alone. Tile utilization is the tile's cells over its core.
+
+8.2 Tile port budgets
+---------------------
+
+Every tile input and output is registered at the tile. The broadcast's last
+register stage sits in the bus channel of each tile row, at most about
+190 um of repeated M6 or M7 wire from the farthest tile pin of its row. The
+candidate return runs the same distance to the registers at the channel
+mouth. Allowing 0.5 ps/um and 100 ps of buffering gives the budgets below,
+which leave each tile register more than half the period.
+
+================  ===============  =========================================
+Tile ports        Budget           Derivation
+================  ===============  =========================================
+inputs            330 ps input     45% of the period for the top's wire
+outputs           330 ps output    45% of the period for the top's wire
+================  ===============  =========================================
+
+9 Layers and power
+==================
+
+Tiles route on M1 to M5 and have their supply pins on M5. The top routes
+signals to M7 and uses M8 and M9 for the power mesh, fed at bump positions
+given as power sources. The static drop limit of 3% per rail is shared as
+1% inside a tile and 2% for the top's grid, because the drops add. Each SRAM
+is taken at 2.0 mW, and each tile at the power of its own sustained-workload
+run.
+
+10 Test
+=======
+
+The design is full scan with synchronous resets and gated clocks. Chains
+are stitched by location, two in each tile and eight in the top (seven on
+``core_clk``, one on ``ctrl_clk``), never mix the two clocks, and hold at
+most 1,500 flip-flops. Tile t's chain c is top chain 2t + c. Shift runs at
+100 MHz in mode ``shift`` with ``scan_en`` held at 1. In mode ``func``
+``scan_en`` is held at 0.
