@@ -41,7 +41,7 @@ Roads                          16 x ``ROADS_PER_TILE`` (384)
 Road width                     ceil(8192 / roads) codes (22)
 Throughput                     one hit per lane per cycle
 Segments per crossing          at most 4
-Latency                        at most 40 core cycles (section 3.6)
+Latency                        at most 40 core cycles (section 3.7)
 Table SRAMs                    5 x 256 x 32, single port
 Corners                        SS 0.63 V 100 C (setup), FF (hold)
 =============================  ===================================
@@ -430,7 +430,8 @@ The two clock pins must rise within 20 ps of each other, which the
 constraints add as uncertainty between the clocks on top of 22 ps (setup)
 and 8 ps (hold). The control tree is far shallower than the core tree, so it
 gets a delay stage at its root that matches its insertion to the core
-tree's at the register-bus registers. Every clock gate is the kit's ICG
+tree's at the register-bus registers. Both sides of the register bus are
+placed together at the north end of the west strip. Every clock gate is the kit's ICG
 behind ``mmtp_clock_gate``, with its test enable on ``scan_en``.
 
 8 Floorplan
@@ -477,15 +478,28 @@ West strip              22 um wide, SRAM column 5 x 42 um tall
 Top utilization is the top's own cells and SRAMs over the hub and west strip
 alone. Tile utilization is the tile's cells over its core.
 
-8.2 Tile port budgets
----------------------
+8.2 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the registers on
+that port's paths, at each corner. The top's budgets are listed below.
+
+===================  ==================  =========  ======================
+Ports                Budget              Clock      Driver and load
+===================  ==================  =========  ======================
+hit_*                290 ps input        core_clk   BUFx2, 4 fF
+seg_*                400 ps output       core_clk   BUFx2, 4 fF
+s_axi_*              735 ps in and out   ctrl_clk   BUFx2, 4 fF
+===================  ==================  =========  ======================
+
 
 Every tile input and output is registered at the tile. The broadcast's last
 register stage sits in the bus channel of each tile row, at most about
 190 um of repeated M6 or M7 wire from the farthest tile pin of its row. The
-candidate return runs the same distance to the registers at the channel
-mouth. Allowing 0.5 ps/um and 100 ps of buffering gives the budgets below,
-which leave each tile register more than half the period.
+candidates return to the merge's input registers in the hub, at most about
+330 um from the farthest tile. Allowing 0.5 ps/um of repeated wire and
+100 ps of buffering gives at most 265 ps, and the tile budgets below leave
+the tile's own registers more than half the period.
 
 ================  ===============  =========================================
 Tile ports        Budget           Derivation

@@ -1,0 +1,296 @@
+.. ===========================================================================
+.. design_review.rst : MMTP failing cases, fixes and coverage
+.. ===========================================================================
+
+=============================
+Buxton-MMTP Design Review
+=============================
+
+1 Design cases
+==============
+
+Each case below is a concrete input, setting or layout under which the first
+MMTP design gave a wrong or lost segment, missed a limit or left a figure
+undefined. Cases R1 to R10 were found in the first design and cases C1 to
+C6 in the design with those fixes applied. Every fix is now part of the MMTP
+Block Specification or the MMTP Interface.
+
+A High case gives wrong data, misses a limit or leaves a sign-off figure
+undefined in normal operation. A Medium
+case needs an out-of-range setting, a scan operation or a badly timed reset,
+or it costs timing margin.
+
+In the tables, the Spec. column gives the section of the MMTP Block
+Specification that holds the fix, or of the MMTP Integration Notes where it
+reads Notes. The Covered by column names the testbench run (``+test=NAME``)
+or the physical check of section 5. The
+numbers use the default size of 24 roads per tile (W = 22).
+
+2 Datapath
+==========
+
+The datapath cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 6 14
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix
+     - Spec.
+     - Covered by
+   * - R1
+     - A crossing whose only track hits all eight planes in slot 0 cannot
+       leave before slot 33 has passed. Its segment word then comes more
+       than 60 cycles after that hit, against a limit of 40 cycles counted
+       from the last hit.
+     - High
+     - Latency is counted from the crossing's last input slot (slot 33, or
+       the cycle before an early strobe) to its last segment word.
+     - 3.7
+     - ``+test=workload``
+   * - R5
+     - With strobes every 4 cycles a crossing can give four segments, and
+       the fit reads every table in every cycle, so a control access to a
+       table never completes. With strobes every 3 cycles the output cannot
+       send four words, and with a strobe in every cycle each tile has two
+       candidates a cycle for a port that carries one.
+     - High
+     - A window lasts at least 5 cycles. A strobe in slots 1 to 4 is
+       ignored and counted in IGNORED_STROBES.
+     - 3.1, 4.1
+     - ``+test=window``
+   * - R3
+     - Tracks in bins 5 and 8 both hit all eight planes. Roads 4 to 9 are
+       all candidates with eight hits, the lower index wins every
+       comparison and only road 4 survives, which loses the second track.
+     - High
+     - The rank key is the hit count, then the smaller magnitude of sum_h,
+       then the lower road index. The road at each track's centre survives.
+     - 3.4
+     - ``+test=rank``
+   * - C4
+     - Track A hits all planes in bin 100 at offset +5 and track B in bin
+       102 at -5. A's hits arrive first on planes 0 and 1 and B's on planes
+       2 and 3. Road 101 takes both with corrected offsets -17 and +17, has
+       eight hits and a sum_h of 0, and removes roads 100 and 102. One false
+       segment replaces two tracks.
+     - High
+     - A road is a candidate only if at least one accepted horizontal hit
+       lies in its own bin (the own flag).
+     - 3.3, 3.4
+     - ``+test=rank``
+   * - R2
+     - All hits of one track lie in bin 23. Roads 22 and 23 (tile 0) and
+       road 24 (tile 1) have eight hits each. The lower index wins, so tile
+       0 keeps road 22 and tile 1 keeps road 24. They are not neighbours,
+       and the track is sent twice.
+     - High
+     - First fixed by reporting edge roads to the merge. That fix is
+       replaced by the guard roads of C3.
+     - 3.4
+     - ``+test=boundary``
+   * - C3
+     - Tile 5 holds roads 120 to 143. Eight-hit tracks in bins 119 and 144
+       make roads 120 and 143 candidates with no better neighbour inside the
+       tile, and a seven-hit track sits in bin 131. The tile sends roads 120
+       and 143 as its best two and the merge drops both as duplicates, so
+       three tracks give two segments.
+     - High
+     - Each tile holds one guard road beyond each end, fed by the same
+       broadcast and never sent, and removes edge duplicates before it
+       chooses its best two. The lane decode covers the guard roads' bins.
+       The edge-road report and the merge's boundary removal are gone. R1 to
+       R10 were worked again on this design, and the tile rule is then the
+       sector-wide neighbour rule.
+     - 1.2, 3.4
+     - ``+test=boundary``
+   * - R9
+     - With THR_H at 0, a track on planes 4, 5 and 6 alone makes a
+       candidate with no horizontal hit, and the fit divides by zero. Values
+       5 to 7 of the 3-bit fields had no meaning.
+     - Medium
+     - A candidate needs at least one horizontal, one U and one V hit
+       whatever the thresholds. The MMTP Interface (section 4.2) gives the
+       outcome of values outside 1 to 4.
+     - 3.4
+     - ``+test=thresholds``
+   * - C1
+     - In road 17 (centre 385), horizontal slopes 384, 384 and 383 give a
+       sum_h of -4. Truncating -4/3 toward zero gives 384, while the average
+       383.67 truncates to 383, and the index sH[12:5] reads 12 instead of
+       11. In road 4 (centre 99), U slopes 100 and 101 and V slopes 101 and
+       102 average 101, but truncating each pair first gives 100.
+     - High
+     - Every division rounds toward minus infinity, which truncates each
+       average slope once. The U and V averages keep their fractions until
+       the stereo mean and difference are formed.
+     - 3.6
+     - ``+test=fit_rounding``
+   * - R6
+     - Indexed by the top 8 bits of their operands, the phi and deflection
+       tables would be almost unused. The slope difference of a road is at
+       most about 65 codes, so its top 8 bits take four values.
+     - High
+     - Each index window is placed where the operand's range fills the
+       table. The operands formed from differences use a low window that
+       saturates.
+     - 3.6
+     - ``+test=tables``, ``+test=workload``
+
+3 Control, resets and scan
+==========================
+
+The cases of the control port, the resets and scan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 6 14
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix
+     - Spec.
+     - Covered by
+   * - R4
+     - A core reset alone clears the core's copy of the request toggle, and
+       the held write is performed again. A control reset alone clears the
+       request toggle, and the core performs an access that was never sent.
+       An access answered with SLVERR can still write its table entry.
+     - High
+     - Either reset clears the handshake on both sides, and a request that
+       the core has not started is dropped. Chip enable of each SRAM is
+       gated by the registered core reset after the last register. SLVERR is
+       defined as in C6.
+     - 5.1, 5.2, 6
+     - ``+test=resets_core``, ``+test=resets_ctrl``, ``+test=resets_both``
+   * - C6
+     - A table write is performed at core edge N and the core reset acts at
+       N + 1, before the acknowledge returns. The write is answered with
+       SLVERR, which was said to have no effect, yet the entry has changed.
+     - Medium
+     - After SLVERR on a table write the entry holds either the old or the
+       new value and must be written again. An access has no effect only if
+       the core had not started it.
+     - 5.2
+     - ``+test=resets_core``
+   * - R10
+     - Scan shifts all ones with both resets held. The flops that drive
+       chip enable, write enable, address and data then all hold 1, and the
+       first functional edge writes 0xFFFFFFFF into entry 255 of every
+       table.
+     - Medium
+     - Chip enable is forced low while ``scan_en`` is high and while the
+       registered core reset is asserted. Tables are undefined after scan
+       and must be written again.
+     - 6
+     - Scan shift simulation (planned, with the scan chains)
+
+4 Physical design
+=================
+
+The cases of the floorplan, the clocks and the power grid are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 6 14
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix
+     - Spec.
+     - Covered by
+   * - R7
+     - A top utilization of 62% had no defined area. Over the whole die it
+       counts the tiles and reads about 75%, while the top's own cells over
+       the area outside the tiles read about 22%.
+     - High
+     - Top utilization is the top's own cells and SRAMs over the hub and
+       the west strip.
+     - 8.1
+     - Floorplan check
+   * - C2
+     - The core tree is about 300 ps deep. The segment output keeps
+       733.8 - 400 - 22 = 312 ps inside the block, and a budget counted from
+       the clock pin loses 300 ps of it to the tree. The budgets hold only
+       against the mean register arrival, which is true on the chip only if
+       the neighbours' registers see about the same insertion.
+     - High
+     - Port budgets count from the mean clock arrival at the port
+       registers, and the constraints use the same reference. The MMTP
+       Integration Notes (section 2) give both clocks' insertion delay at
+       each corner as a requirement on the neighbours' clocks.
+     - Notes 2
+     - Sign-off port budget and clock checks, insertion figures (pending
+       the clock trees)
+   * - R8
+     - At the register bus the core tree is about 300 ps deep and the
+       control tree about 50 ps. Request bits need 110 to 170 ps of hold
+       padding at FF, the response loses the same skew from setup, and the
+       pins were taken as perfectly aligned.
+     - Medium
+     - A delay stage at the control tree's root matches its insertion to
+       the core tree's at the register-bus registers, and both sides of the
+       register bus are placed together. The pins must rise within 20 ps,
+       which the constraints add as uncertainty between the clocks.
+     - 7, Notes 1
+     - Flat timing report (planned, after the clock trees)
+   * - C5
+     - The top's static drop analysis loaded only the SRAMs, while the tiles
+       hold about 90% of the cells.
+     - High
+     - Each tile's power is taken from its own sustained-workload run and
+       applied at its supply pins in the top's analysis. The top's check
+       fails when a macro has no power figure.
+     - 9
+     - IR-drop check (planned, after routing)
+
+5 Coverage
+==========
+
+The testbench runs are listed below with their stimulus and checks.
+
+=======================  ======================================================
+Run                      Stimulus and check
+=======================  ======================================================
+``+test=workload``       sustained traffic with hits in the last slot, worst
+                         latency reported as ``latency_cycles`` (at most 40),
+                         entry coverage of each table
+``+test=window``         strobe spacings of 1 to 6 and 34 cycles, a doubled
+                         and a missing strobe, each with a table access in
+                         flight
+``+test=rank``           equal tracks 1 to 4 bins apart inside a tile and
+                         across a tile boundary, the case of C4
+``+test=boundary``       tracks in the first and last bin of every tile, alone
+                         and in pairs, the case of C3
+``+test=thresholds``     THR_H and THR_S at 0, 1, 4 and 7 with tracks that
+                         just meet and just miss them
+``+test=fit_rounding``   the cases of C1
+``+test=tables``         entry coverage of each table by the reference model
+``+test=resets_core``    core reset during traffic and in each cycle of a
+                         transfer, an access in the first cycle after it, old
+                         or new entry after SLVERR
+``+test=resets_ctrl``    the same for the control reset
+``+test=resets_both``    the same for both resets together
+=======================  ======================================================
+
+The physical checks are listed below.
+
+========================  =====================================================
+Check                     Scope
+========================  =====================================================
+Floorplan check           top and tile utilization as defined in section 8.1 of
+                          the specification, at every placement
+Flat timing report        register-bus paths between the clocks at SS and FF
+                          (planned, after the clock trees)
+Port budget, clock        sign-off checks of the port budgets and the clock
+checks                    insertion (pending the clock trees)
+IR-drop check             sign-off static drop of the top with every tile's
+                          power (planned, after routing)
+Scan shift simulation     shift of all ones, resets, table reload and
+                          read-back (planned, with the scan chains)
+========================  =====================================================

@@ -1,0 +1,42 @@
+# ============================================================================
+# mmtp_tile.toml : road-finder tile sign-off configuration
+# ============================================================================
+
+include = "signoff/mmtp_tile.limits.toml"
+design  = "designs/mmtp_tile.json"
+
+[files]
+synth = "build/mmtp_tile/synth/mmtp_tile.v"
+def   = "build/mmtp_tile/final/mmtp_tile.def"
+gds   = "build/mmtp_tile/final/mmtp_tile.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mmtp_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mmtp_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets (MMTP Block Specification, section 8.2)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
