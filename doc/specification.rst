@@ -254,15 +254,15 @@ difference are formed, so each is truncated once. The table reads follow.
 sat8(x) is x limited to -128 to 127, and "+ 128" turns it into an unsigned
 index.
 
-==========  ==========================  ===============================
-Table       Index                       Use of the 32-bit entry E
-==========  ==========================  ===============================
-RECIP_H     sH[12:5]                    r1 = E[17:0]
-RECIP_P     p[25:18]                    r2 = E[17:0]
-ATAN_TH     sH[12:5]                    theta = E[31:24]
-ATAN_PHI    sat8((d x r1) >>> 12) + 128 phi = E[31:26]
+==========  ============================  ===============================
+Table       Index                         Use of the 32-bit entry E
+==========  ============================  ===============================
+RECIP_H     sH[12:5]                      r1 = E[17:0]
+RECIP_P     p[25:18]                      r2 = E[17:0]
+ATAN_TH     sH[12:5]                      theta = E[31:24]
+ATAN_PHI    sat8((d x r1) >>> 12) + 128   phi = E[31:26]
 ATAN_DEF    sat8((dd x r2) >>> 15) + 128  defl = E[31:27]
-==========  ==========================  ===============================
+==========  ============================  ===============================
 
 The contents are computed by the reference model, each value rounded half to
 even to an integer and written as a 32-bit word. With i the table index and

@@ -39,7 +39,7 @@ package mmtp_pkg;
   // --------------------------------------------------------------------------
   // Cycles from bus_close at the tile pins to the first candidate slot at the
   // tile outputs. The top delays its crossing tag by the same amount.
-  localparam int TILE_LATENCY = 9;
+  localparam int TILE_LATENCY = 7;
 
   // --------------------------------------------------------------------------
   // Tables
