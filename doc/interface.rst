@@ -119,11 +119,16 @@ Accesses are performed one at a time in the order in which the slave
 accepts them, so two accesses to one address take effect in that order and
 a read after a write returns the written value. When a complete write (its
 address and data) and a read are both waiting while the slave is idle, the
-write is served first. A register write takes effect in the core domain
-before its response. Hits that are in the mapper or the tiles at that time
-may be handled with either the old or the new value. The order between a
-control access to a table and the fit's reads is given in section 4.2 of
-the specification.
+write is served first. A read that arrives alone is granted for the next
+cycle, and a write that arrives in that cycle waits behind it. A write whose
+address or data has been accepted holds off reads until it completes. A
+register write takes effect in the core domain before its response. Hits
+that are in the mapper or the tiles at that time may be handled with either
+the old or the new value. The order between a control access to a table and
+the fit's reads is given in section 4.2 of the specification.
+
+A write with a strobe other than 0xF is answered SLVERR at any address. A
+write to a read-only register (ID) is answered OKAY and has no effect.
 
 4 Register map
 ==============
@@ -155,8 +160,9 @@ contents are kept through both resets and are undefined after scan.
 
 The four counters (access RC) count up by one for each event and stop at
 0xFFFF. DROPPED_HITS counts each dropped lane, so it can rise by up to 8 in
-one cycle, and stops at 0xFFFF. A write of any data clears a counter. An
-event in the cycle of the clearing write is lost. The core reset clears
+one cycle, and stops at 0xFFFF. A write of any data clears a counter. Events are registered before
+they are counted, so the event that is lost to a clearing write is the one
+that arrives in the core cycle before the write is performed. The core reset clears
 them.
 
 4.2 Thresholds

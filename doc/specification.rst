@@ -365,10 +365,14 @@ Register bus handshake              cleared        cleared
 Hits and strobes are taken only at a core edge at which ``core_rst_n`` is
 sampled high. The control port accepts a transfer at a ``ctrl_clk`` edge
 only if ``ctrl_rst_n`` was sampled high at the previous ``ctrl_clk`` edge
-and ``core_rst_n`` was sampled high at the core edge one core cycle before
-this edge. So the port is closed from the first edge at which either domain
-is in reset, and a master that sets VALID in the first cycle after a reset
-ends is served then or later.
+and ``core_rst_n`` was sampled high at the core edge three core cycles
+before this edge. The READY outputs cannot follow a later sample of the
+core reset, because it would reach the pins after their 735 ps output
+budget. A transfer accepted at an edge where ``core_rst_n`` was sampled low
+one core cycle before is therefore completed with SLVERR and has no effect.
+A master that sets VALID in the first cycle after a reset ends is served
+then or later. BVALID and RVALID are low while the control reset is
+asserted.
 
 An access that the slave has accepted and the core has not yet performed
 when the core reset is asserted is completed with SLVERR and has no effect.
