@@ -22,7 +22,7 @@ ctrl_rst_n             in     1       ctrl_clk   synchronous reset, active low
 hit_valid              in     8       core_clk   lane p carries a hit
 hit_strip              in     104     core_clk   lane p strip in bits 13p+12 to 13p
 hit_bc_strobe          in     1       core_clk   crossing strobe
-hit_bc_id              in     12      core_clk   crossing number, read with the strobe
+hit_bc_id              in     12      core_clk   crossing number, bits [3:0] used
 seg_valid              out    1       core_clk   seg_word holds a segment
 seg_word               out    32      core_clk   segment word
 s_axi_awvalid          in     1       ctrl_clk   AXI4-Lite write address

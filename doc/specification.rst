@@ -250,7 +250,8 @@ dd     sS - sH (signed)
 =====  =====================================================================
 
 The U and V averages keep their fractions until the stereo mean and the
-difference are formed, so each is truncated once. The table reads follow.
+difference are formed, so each is truncated once. sH and sS are 13-bit
+slopes, because each is the floor of an average of slopes in 0 to 8191. The table reads follow.
 sat8(x) is x limited to -128 to 127, and "+ 128" turns it into an unsigned
 index.
 
