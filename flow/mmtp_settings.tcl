@@ -1,0 +1,117 @@
+# ============================================================================
+# mmtp_settings.tcl : top layout settings by stage
+# ============================================================================
+
+set sdc_func  constraints/mmtp_func.sdc
+set sdc_shift constraints/mmtp_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.62
+set notch_width_share  0.35
+set notch_height_share 0.40
+
+# First estimates of the region widths. All three are scaled together until
+# the hub and the west strip hold the top's cells and SRAMs at the target.
+set strip_width    22.0
+set hub_arm_west   13.0
+set hub_arm_north  22.0
+
+set channel_width 8.0
+set tile_gap      8.0
+set edge_margin   4.0
+set core_margin   1.08
+
+# Tile rows from south to north. Rows 1 and 3 keep the tile's pin edge to the
+# north and rows 2 and 4 are mirrored, so each pair faces its channel.
+set tile_rows {
+    {R0 {0 1 2}}
+    {MX {3 4 5}}
+    {R0 {6 7 8 9 10}}
+    {MX {11 12 13 14 15}}
+}
+set tile_name_format u_tile_%d
+
+# The SRAMs stand in one column at the west edge, mirrored so that their pins
+# on the cell's own west edge face the strip's logic.
+set sram_orientation MY
+set sram_edge_gap    2.0
+set sram_spacing     2.0
+
+# Rows are cut this far around every macro, and the macro grids stop just
+# inside that margin.
+set macro_halo 1.08
+set grid_halo  1.0
+
+# Region fences by instance name. The broadcast's row copies and the first
+# transfer stage stay free, so that they settle on the way to the tile rows
+# and to the strip.
+set region_fences {
+    hub {
+        u_core_reset_port.* u_core_reset_hub.* u_ingest.* u_mapper.* u_merge.*
+        u_broadcast.root_* u_broadcast.done_line* u_broadcast.xing_line*
+    }
+    west_strip {
+        u_core_reset_west.* u_ctrl_reset_port.* u_control.* u_fit.* u_seg_out.*
+        u_transfer.out_*
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set horizontal_pin_layer M4
+set vertical_pin_layer   M5
+set north_pin_pitch      0.384
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width 0.018
+
+# Straps by layer, as width, spacing, pitch and offset
+set grid_straps {
+    M5 {0.12  0.072 5.4  0.3}
+    M6 {0.288 0.096 5.4  0.513}
+    M7 {0.544 0.544 21.6 2.0}
+    M8 {1.6   1.6   25.0 3.0}
+    M9 {1.6   1.6   25.0 3.0}
+}
+
+# The default via arrays between these straps break the cut spacing rules, so
+# the connections take an explicit cut pitch.
+set grid_cut_pitch {
+    M6 M7 {0.078 0.078}
+    M8 M9 {0.114 0.114}
+}
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains {
+    core_clk {32 33 34 35 36 37 38}
+    ctrl_clk {39}
+}
+set scan_band_height 10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.70
+set setup_margin  0

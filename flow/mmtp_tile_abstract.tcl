@@ -1,0 +1,25 @@
+# ============================================================================
+# mmtp_tile_abstract.tcl : tile LEF abstract and one timing view
+# ============================================================================
+# Each corner runs in a session of its own, because with several corners
+# loaded every view would get the slow clock-to-output.
+
+source flow/common.tcl
+source flow/mmtp_tile_settings.tcl
+
+set view $::env(VIEW)
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+if {$view eq "lef"} {
+    read_db $build_dir/place/$design.odb
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+} else {
+    open_stage place $view
+    set port_drivers 0
+    read_sdc $sdc_func
+    set_wire_values
+    estimate_parasitics -placement
+    write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
+}
