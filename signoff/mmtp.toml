@@ -24,6 +24,39 @@ name = "shift"
 sdc  = ["constraints/mmtp_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports the specification's budgets leave to the block
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.290]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "ctrl_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.735]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.290]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

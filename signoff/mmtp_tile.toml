@@ -32,6 +32,14 @@ output_ns = [0.0, 0.330]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -1,0 +1,73 @@
+{
+  "top": "mmtp_tile",
+  "files": [
+    "rtl/mmtp_pkg.sv",
+    "rtl/mmtp_clock_gate.sv",
+    "rtl/mmtp_tile_decode.sv",
+    "rtl/mmtp_road.sv",
+    "rtl/mmtp_tile_rank.sv",
+    "rtl/mmtp_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7338,
+      "target_ns": 0.7338
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mmtp_tb",
+    "files": [
+      "rtl/mmtp_pkg.sv",
+      "rtl/mmtp.sv",
+      "rtl/mmtp_axi_slave.sv",
+      "rtl/mmtp_broadcast.sv",
+      "rtl/mmtp_control.sv",
+      "rtl/mmtp_core_regs.sv",
+      "rtl/mmtp_fit.sv",
+      "rtl/mmtp_ingest.sv",
+      "rtl/mmtp_mapper.sv",
+      "rtl/mmtp_merge.sv",
+      "rtl/mmtp_regbus_core.sv",
+      "rtl/mmtp_reset_reg.sv",
+      "rtl/mmtp_seg_out.sv",
+      "rtl/mmtp_sram_256x32.sv",
+      "rtl/mmtp_table_ctrl.sv",
+      "rtl/mmtp_transfer.sv",
+      "model/mmtp_model.sv",
+      "tb/mmtp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mmtp_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mmtp_tile_func.sdc",
+      "constraints/mmtp_tile_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
