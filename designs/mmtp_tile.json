@@ -35,6 +35,7 @@
       "rtl/mmtp_mapper.sv",
       "rtl/mmtp_merge.sv",
       "rtl/mmtp_regbus_core.sv",
+      "rtl/mmtp_relay.sv",
       "rtl/mmtp_reset_reg.sv",
       "rtl/mmtp_seg_out.sv",
       "rtl/mmtp_sram_256x32.sv",

@@ -92,6 +92,9 @@ module mmtp
   logic [14*NUM_LANES-1:0]           plane_align;
   logic [14*NUM_LANES-1:0]           plane_stereo;
   logic [16*NUM_LANES-1:0]           plane_invz;
+  logic [14*NUM_LANES-1:0]           relay_align;
+  logic [14*NUM_LANES-1:0]           relay_stereo;
+  logic [16*NUM_LANES-1:0]           relay_invz;
   logic [THR_BITS-1:0]               thr_h;
   logic [THR_BITS-1:0]               thr_s;
   logic [NUM_TABLES-1:0]             fit_read;
@@ -169,12 +172,21 @@ module mmtp
   logic                              mapped_close;
   logic [XING_BITS-1:0]              mapped_xing;
 
+  // The plane registers sit at the north end of the west strip, a full cycle
+  // of wire from the mapper, so the copy is relayed once on the way. A write
+  // reaches the lanes two cycles later, which the register bus allows.
+  mmtp_relay #(.WIDTH(32*NUM_LANES)) u_plane_relay (
+    .clk               (core_clk),
+    .in_value          ({plane_invz, plane_stereo, plane_align}),
+    .out_value         ({relay_invz, relay_stereo, relay_align})
+  );
+
   mmtp_mapper u_mapper (
     .core_clk          (core_clk),
     .reset_n           (core_reset_hub_n),
-    .plane_align       (plane_align),
-    .plane_stereo      (plane_stereo),
-    .plane_invz        (plane_invz),
+    .plane_align       (relay_align),
+    .plane_stereo      (relay_stereo),
+    .plane_invz        (relay_invz),
     .in_valid          (ingest_valid),
     .in_strip          (ingest_strip),
     .in_close          (ingest_close),

@@ -85,7 +85,7 @@ module mmtp_mapper
   // --------------------------------------------------------------------------
   // The plane registers sit at the far end of the west strip, so they are
   // copied here with no logic on the way. A write reaches the lanes one
-  // cycle later, which the register bus allows.
+  // cycle after the relay, which the register bus allows.
   logic signed [ALIGN_BITS-1:0]  align  [NUM_LANES];
   logic signed [ALIGN_BITS-1:0]  stereo [NUM_LANES];
   logic        [INVZ_BITS-1:0]   gain   [NUM_LANES];
