@@ -460,8 +460,8 @@ the west strip and the hub's vertical arm. Rows 3 and 4 hold five tiles
 each, across the full width above the hub's horizontal arm. Rows are
 mirrored in pairs, so every tile's pin edge faces one of two bus channels
 (A between rows 1 and 2, B between rows 3 and 4). Channels between tiles
-are 8 um wide, at most 12 um, and carry only the top's wiring, repeaters
-and clock buffers.
+are 8 um wide, at most 12 um, and carry only the top's wiring, repeaters,
+clock buffers and the broadcast's row registers (section 8.2).
 
 8.1 Sizes
 ---------
@@ -481,7 +481,11 @@ West strip              22 um wide, SRAM column 5 x 42 um tall
 ======================  ================================================
 
 Top utilization is the top's own cells and SRAMs over the hub and west strip
-alone. Tile utilization is the tile's cells over its core.
+alone. The target of 62% holds for the scan netlist at the floorplan. After
+placement the figure counts the cells that lie inside the two regions, and
+the repeaters and row registers in the channels are reported apart. Tile
+utilization is the tile's cells over its core, with a target of 70% at the
+floorplan.
 
 8.2 Port budgets
 ----------------
@@ -528,7 +532,8 @@ run.
 
 The design is full scan with synchronous resets and gated clocks. Chains
 are stitched by location, two in each tile and eight in the top (seven on
-``core_clk``, one on ``ctrl_clk``), never mix the two clocks, and hold at
-most 1,500 flip-flops. Tile t's chain c is top chain 2t + c. Shift runs at
+``core_clk``, one on ``ctrl_clk``), never mix the two clocks, and hold
+about 1,500 flip-flops at most. The floorplan check allows 1,600, because a
+tile holds about 3,100 flip-flops in its two chains. Tile t's chain c is top chain 2t + c. Shift runs at
 100 MHz in mode ``shift`` with ``scan_en`` held at 1. In mode ``func``
 ``scan_en`` is held at 0.

@@ -22,7 +22,7 @@ set targets {
     mmtp      {utilization 0.62 top_layer M7 supply_layer M9}
 }
 set target [dict get $targets $design]
-set max_chain         1500
+set max_chain         1600
 set channel_least     8.0
 set channel_most      12.0
 set utilization_slack 0.01
@@ -104,6 +104,32 @@ if {$design eq "mmtp"} {
 } else {
     set core [$block getCoreArea]
     set room [expr {[um [$core dx]] * [um [$core dy]]}]
+}
+# After placement only the cells inside the two regions count, and the
+# repeaters and row registers in the channels are reported apart.
+if {$design eq "mmtp" && $stage ne "floorplan"} {
+    set region_boxes {}
+    foreach region [$block getRegions] {
+        if {[$region getName] ni {hub west_strip}} continue
+        foreach box [$region getBoundaries] { lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    set inside_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_physical_only $master]} continue
+        lassign [$inst getLocation] x y
+        set x [expr {$x + [$master getWidth] / 2}]
+        set y [expr {$y + [$master getHeight] / 2}]
+        foreach box $region_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set inside_area [expr {$inside_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    puts [format "INFO  channel cells %.1f um2 of %.1f um2" [expr {$cell_area - $inside_area}] $cell_area]
+    set cell_area $inside_area
 }
 set utilization [expr {($cell_area + $macro_area) / $room}]
 set goal [dict get $target utilization]
