@@ -72,8 +72,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mmtp_func.sdc",
-      "constraints/mmtp_shift.sdc"
+      "constraints/mmtp_func.sdc"
     ]
   },
   "goal": {

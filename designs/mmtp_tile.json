@@ -59,8 +59,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/mmtp_tile_func.sdc",
-      "constraints/mmtp_tile_shift.sdc"
+      "constraints/mmtp_tile_func.sdc"
     ]
   },
   "goal": {

@@ -27,6 +27,12 @@ sdc  = ["constraints/mmtp_shift.sdc"]
 # Ports the specification's budgets leave to the block
 # ----------------------------------------------------------------------------
 [[timing.port]]
+name    = "*_clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name     = "core_rst_n"
 modes    = ["func"]
 input_ns = [0.0, 0.290]
