@@ -54,6 +54,15 @@ read_rtl -top $top {*}$boxes {*}[env_list SYNTH_RTL]
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis spends every picosecond it has left on area, so it is given a
+# setup margin on top of the SDC to leave slack for placement and routing.
+set margin [expr {[info exists ::env(SYNTH_MARGIN_PS)] ? $::env(SYNTH_MARGIN_PS) : 0}]
+if {$margin > 0} {
+    foreach clock [get_clocks *] {
+        set_clock_uncertainty -setup [expr {22 + $margin}] $clock
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
