@@ -63,12 +63,16 @@ tile-floorplan: $(TILE)/floorplan/mmtp_tile.odb $(TILE)/floorplan/mmtp_tile.png
 tile-place:     $(TILE)/place/mmtp_tile.odb $(TILE)/place/mmtp_tile.png
 tile-abstract:  $(TILE_VIEWS)
 
+# The road loop needs slack left for the layout, so the tile is synthesized
+# with 80 ps of setup margin on top of its SDC.
+TILE_SYNTH_MARGIN := 80
+
 $(TILE)/synth/inputs.sha256: $(RTL) constraints/mmtp_tile_func.sdc $(SYNTH_SCRIPT) $(FLOW_COMMON) FORCE
-	$(call stamp)
+	$(call stamp,margin $(TILE_SYNTH_MARGIN))
 
 $(TILE)/synth/mmtp_tile.v: $(TILE)/synth/inputs.sha256
 	$(call logged,SYNTH_TOP=mmtp_tile SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/mmtp_tile_func.sdc \
-	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE)/reports SYNTH_THREADS=$(THREADS) \
+	    SYNTH_MARGIN_PS=$(TILE_SYNTH_MARGIN) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE)/reports SYNTH_THREADS=$(THREADS) \
 	    $(SYNTH_CMD),$(TILE)/logs/synth.log)
 
 $(TILE)/floorplan/inputs.sha256: $(TILE)/synth/mmtp_tile.v $(TILE_FLOW) flow/mmtp_tile_floorplan.tcl FORCE
@@ -147,3 +151,23 @@ clean-tile:
 
 clean-top:
 	rm -rf $(TOP)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Sign-off's source checks at both levels, the flow at full size as far as it
+# goes, the floorplan and scan check, and sign-off's early run on each placed
+# layout.
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-bench ci-early
+
+ci: ci-bench place check ci-early
+
+ci-bench:
+	$(SIGNOFF) run signoff/mmtp_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+	$(SIGNOFF) run signoff/mmtp.toml --only lock,design,bench --out build/signoff/ci_top
+
+ci-early: $(TILE)/place/mmtp_tile.def $(TOP)/place/mmtp.def
+	$(SIGNOFF) run signoff/mmtp_tile.toml --early $(TILE)/place/mmtp_tile.def
+	$(SIGNOFF) run signoff/mmtp.toml --early $(TOP)/place/mmtp.def

@@ -7,7 +7,7 @@ package mmtp_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int ROADS_PER_TILE = 24;
+  localparam int ROADS_PER_TILE = 25;
   localparam int NUM_TILES      = 16;
   localparam int NUM_LANES      = 8;
   localparam int TOTAL_ROADS    = NUM_TILES * ROADS_PER_TILE;
