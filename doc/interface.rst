@@ -57,8 +57,9 @@ through its control registers.
 2 Tile ports
 ============
 
-The ports of ``mmtp_tile`` are listed below. Every input is registered at
-the tile and every output comes from a register.
+The ports of ``mmtp_tile`` are listed below. Every functional input is
+registered at the tile and every output comes from a register. ``scan_en``
+drives the clock gates and the scan multiplexers directly.
 
 =============  =====  ======  ===================================================
 Port           Dir    Width   Description
@@ -88,7 +89,11 @@ cycle is a finished crossing, and that this cycle's hits start the next
 one. The tile presents its best candidate ``TILE_LATENCY`` cycles after the
 cycle in which ``bus_close`` is at its pins, and the second in the cycle
 after. Both slots are present for every crossing, with ``cand_valid`` low
-where there is no candidate.
+and every other field 0 where there is no candidate. ``bus_close`` is high
+at most once per window, and two closes are at least 5 cycles apart. The
+thresholds are taken in the cycle after the close. The offsets on the bus
+lie in -H to W - 1 - H (section 2.1 of the specification), and the sums are
+exact for them.
 
 3 Control port
 ==============
