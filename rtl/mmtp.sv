@@ -175,7 +175,7 @@ module mmtp
   // The plane registers sit at the north end of the west strip, a full cycle
   // of wire from the mapper, so the copy is relayed once on the way. A write
   // reaches the lanes two cycles later, which the register bus allows.
-  mmtp_relay #(.WIDTH(32*NUM_LANES)) u_plane_relay (
+  mmtp_relay #(.WIDTH(44*NUM_LANES)) u_plane_relay (
     .clk               (core_clk),
     .in_value          ({plane_invz, plane_stereo, plane_align}),
     .out_value         ({relay_invz, relay_stereo, relay_align})
