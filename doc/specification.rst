@@ -37,8 +37,8 @@ Figure                         Value
 Core clock                     1362.7 MHz (733.8 ps)
 Control clock                  681.4 MHz (1467.6 ps)
 Hit lanes                      8, one per plane, 13-bit strip
-Roads                          16 x ``ROADS_PER_TILE`` (384)
-Road width                     ceil(8192 / roads) codes (22)
+Roads                          16 x ``ROADS_PER_TILE`` (400)
+Road width                     ceil(8192 / roads) codes (21)
 Throughput                     one hit per lane per cycle
 Segments per crossing          at most 4
 Latency                        at most 40 core cycles (section 3.7)
@@ -49,18 +49,19 @@ Corners                        SS 0.63 V 100 C (setup), FF (hold)
 1.2 Sizing parameter
 --------------------
 
-``ROADS_PER_TILE`` in ``mmtp_pkg`` sets the size. Its default is 24 and its
-accepted range is 12 to 26. Every other size follows from it, as shown
-below for the default.
+``ROADS_PER_TILE`` in ``mmtp_pkg`` sets the size. It is set to 25, the value
+whose tile comes nearest the planned 18,000 placed cells (section 8.1), and
+its accepted range is 12 to 26. Every other size follows from it, as shown
+below for 25.
 
 ===================  ===========================================  =======
-Quantity             Rule                                         Default
+Quantity             Rule                                         At 25
 ===================  ===========================================  =======
-TOTAL_ROADS          16 x ROADS_PER_TILE                          384
-BIN_WIDTH (W)        ceil(8192 / TOTAL_ROADS)                     22
-BIN_HALF (H)         floor(W / 2)                                 11
-Road centre c(g)     g x W + H                                    g x 22 + 11
-Roads held by tile   ROADS_PER_TILE + 2 guard roads               26
+TOTAL_ROADS          16 x ROADS_PER_TILE                          400
+BIN_WIDTH (W)        ceil(8192 / TOTAL_ROADS)                     21
+BIN_HALF (H)         floor(W / 2)                                 10
+Road centre c(g)     g x W + H                                    g x 21 + 10
+Roads held by tile   ROADS_PER_TILE + 2 guard roads               27
 ===================  ===========================================  =======
 
 2 Data formats
@@ -71,7 +72,7 @@ Roads held by tile   ROADS_PER_TILE + 2 guard roads               26
 
 A slope is an unsigned 13-bit value with 13 fractional bits (0 to 8191
 codes). The bin of a slope s is b = floor(s / W), and its offset is
-o = s - c(b), which lies in -H to W - 1 - H (-11 to 10 at the default).
+o = s - c(b), which lies in -H to W - 1 - H (-10 to 10 at 25 roads a tile).
 
 2.2 Broadcast lane
 ------------------
@@ -261,7 +262,7 @@ Table       Index                         Use of the 32-bit entry E
 RECIP_H     sH[12:5]                      r1 = E[17:0]
 RECIP_P     p[25:18]                      r2 = E[17:0]
 ATAN_TH     sH[12:5]                      theta = E[31:24]
-ATAN_PHI    sat8((d x r1) >>> 12) + 128   phi = E[31:26]
+ATAN_PHI    sat8((d x r1) >>> 8) + 128    phi = E[31:26]
 ATAN_DEF    sat8((dd x r2) >>> 15) + 128  defl = E[31:27]
 ==========  ============================  ===============================
 
@@ -275,14 +276,15 @@ Table       Entry
 RECIP_H     rhe(2^20 / (32 i + 16))
 RECIP_P     rhe(2^17 / (1 + (i + 0.5) / 256))
 ATAN_TH     rhe(atan((32 i + 16) / 8192) x 2^32 / (pi / 4))
-ATAN_PHI    rhe((atan((i - 127.5) / 256) + pi / 4) x 2^32 / (pi / 2))
+ATAN_PHI    rhe((atan((i - 127.5) / 2^12) / atan(2^-5) + 1) x 2^31)
 ATAN_DEF    rhe(atan((i - 127.5) / 2^15) x 2^39), two's complement
 ==========  ===============================================================
 
-An entry that rounds to 2^32 or above (ATAN_PHI) is stored as 0xFFFFFFFF,
-and one that rounds to 2^31 or above in ATAN_DEF as 0x7FFFFFFF. The
-hardware uses only the bits named in the first table, so any contents give
-a defined word.
+Every entry fits its word (ATAN_DEF as a two's complement value), so none
+is limited. The phi window covers |d / sH| up to 2^-5, which is the range
+of a track inside one road away from the lowest slopes, and saturates
+beyond it. The hardware uses only the bits named in the first table, so
+any contents give a defined word.
 
 3.7 Latency
 -----------

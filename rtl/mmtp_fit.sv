@@ -193,11 +193,11 @@ module mmtp_fit
     end
   end
 
-  // d x r1 over 2^6
+  // d x r1 over 2^6, then over 2^8 at the index
   assign phi_top = (PHI_PART_BITS+6)'(phi_low_q) + (PHI_PART_BITS+6)'(phi_mid_q) + ((PHI_PART_BITS+6)'(phi_high_q) <<< 6);
 
   always_ff @(posedge core_clk) begin
-    phi_index_q <= table_index(17'(phi_top >>> 6));
+    phi_index_q <= table_index(17'(phi_top >>> 2));
   end
 
   // --------------------------------------------------------------------------
