@@ -40,11 +40,12 @@ set needed     [expr {($cell_area + $sram_area) / $target_utilization}]
 set low_tiles  [tcl::mathfunc::max [llength [lindex $tile_rows 0 1]] [llength [lindex $tile_rows 1 1]]]
 set high_tiles [tcl::mathfunc::max [llength [lindex $tile_rows 2 1]] [llength [lindex $tile_rows 3 1]]]
 
-# The strip and the two hub arms widen together from their first estimates
-# until the regions give the needed area. The outline then follows from the
-# tile rows and the notch shares.
-set scale 1.0
-for {set round 0} {$round < 60} {incr round} {
+# The strip and the two hub arms widen together from 60% of their first
+# estimates until the regions give the needed area, so that the regions
+# come out at the target utilization. The outline then follows from the tile
+# rows and the notch shares.
+set scale 0.6
+for {set round 0} {$round < 200} {incr round} {
     set strip     [snap [expr {$strip_width * $scale}] 0.54]
     set arm_west  [snap [expr {$hub_arm_west * $scale}] 0.54]
     set arm_north [snap [expr {$hub_arm_north * $scale}] 0.54]
@@ -60,7 +61,7 @@ for {set round 0} {$round < 60} {incr round} {
     set notch_height [floor_to [expr {$notch_height_share * $die_height}] 0.54]
     set region_area  [expr {$strip * $die_height + $arm_west * ($notch_height + $arm_north) + $arm_north * $notch_width}]
     if {$region_area >= $needed} break
-    set scale [expr {$scale * max(1.005, pow($needed / $region_area, 0.7))}]
+    set scale [expr {$scale * 1.005}]
 }
 set inner_x   [expr {$die_width - $notch_width}]
 

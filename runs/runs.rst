@@ -1,0 +1,39 @@
+.. ===========================================================================
+.. runs.rst : table of the runs that decided something
+.. ===========================================================================
+
+==================
+Buxton-MMTP Runs
+==================
+
+1 Table
+=======
+
+Each run is named by level and number, and its record follows the table.
+Setup figures are at SS with ideal clocks, 5% derates and 22 ps
+uncertainty, unless the stage says otherwise. Hold, overflow and router
+figures are given from the first routed stage on. Area is the placed cell
+area without taps and fill.
+
+======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
+Run     Level   Commit    Stage        WNS ps    TNS ps    Hold  Overflow  DRC  Cells      Area um2
+======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
+T1      tile    8d10d91   place        +23.2     0         --    --        --   16,748     2,686.8
+A1      top     8d10d91   place        0.0       0         --    --        --   46,767     6,294.9
+A2      top     2fd9328   place        void      void      --    --        --   46,544     6,396.3
+T2      tile    e809c13   place        +27.7     0         --    --        --   17,937     2,837.8
+A3      top     e809c13   place        +20.9     0         --    --        --   47,841     6,654.9
+======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
+
+2 Records
+=========
+
+The records of the runs are in this folder, one file each.
+
+================================  ==============================================
+Record                            Runs
+================================  ==============================================
+first_placement.rst               T1, A1
+plane_relay.rst                   A2
+sizing.rst                        T2, A3
+================================  ==============================================
