@@ -2,9 +2,9 @@
 .. design_review.rst : MMTP failing cases, fixes and coverage
 .. ===========================================================================
 
-=============================
+=========================
 Buxton-MMTP Design Review
-=============================
+=========================
 
 1 Design cases
 ==============

@@ -2,9 +2,9 @@
 .. integration.rst : MMTP integration rules for the chip
 .. ===========================================================================
 
-=================================
+=============================
 Buxton-MMTP Integration Notes
-=================================
+=============================
 
 1 Clocks
 ========

@@ -2,9 +2,9 @@
 .. interface.rst : MMTP ports, registers and access rules
 .. ===========================================================================
 
-=========================
+=====================
 Buxton-MMTP Interface
-=========================
+=====================
 
 1 Top ports
 ===========

@@ -2,9 +2,9 @@
 .. specification.rst : MMTP block specification
 .. ===========================================================================
 
-=====================================
+===============================
 Buxton-MMTP Block Specification
-=====================================
+===============================
 
 1 Overview
 ==========
@@ -281,7 +281,7 @@ ATAN_DEF    rhe(atan((i - 127.5) / 2^15) x 2^39), two's complement
 ==========  ===============================================================
 
 Every entry fits its word (ATAN_DEF as a two's complement value), so none
-is limited. The phi window covers |d / sH| up to 2^-5, which is the range
+is limited. The phi window covers a magnitude of d / sH up to 2^-5, the range
 of a track inside one road away from the lowest slopes, and saturates
 beyond it. The hardware uses only the bits named in the first table, so
 any contents give a defined word.

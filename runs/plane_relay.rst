@@ -2,9 +2,9 @@
 .. plane_relay.rst : relay stage on the plane constants
 .. ===========================================================================
 
-===============================
+================================
 Run A2: Relay of Plane Constants
-===============================
+================================
 
 A register stage was added between the plane registers and the mapper, so
 that the placer could put it midway. The top placed at +40.7 ps.

@@ -2,9 +2,9 @@
 .. runs.rst : table of the runs that decided something
 .. ===========================================================================
 
-==================
+================
 Buxton-MMTP Runs
-==================
+================
 
 1 Table
 =======
@@ -23,6 +23,8 @@ A1      top     8d10d91   place        0.0       0         --    --        --   
 A2      top     2fd9328   place        void      void      --    --        --   46,544     6,396.3
 T2      tile    e809c13   place        +27.7     0         --    --        --   17,937     2,837.8
 A3      top     e809c13   place        +20.9     0         --    --        --   47,841     6,654.9
+A4      top     519a6ea   place        +34.4     0         --    --        --   47,877     6,571.2
+A5      top     2f5db27   place        +37.8     0         --    --        --   47,854     6,607.2
 ======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
 
 2 Records
@@ -35,5 +37,5 @@ Record                            Runs
 ================================  ==============================================
 first_placement.rst               T1, A1
 plane_relay.rst                   A2
-sizing.rst                        T2, A3
+sizing.rst                        T2, A3, A4, A5
 ================================  ==============================================
