@@ -468,19 +468,29 @@ clock buffers and the broadcast's row registers (section 8.2).
 8.1 Sizes
 ---------
 
-The first estimate follows. The sizes are derived from synthesis as tile
-area = tile cell area / 0.70 and top regions = (top cell area + SRAM area)
-/ 0.62, and the outline then follows from the notch ratios.
+The sizes are derived from synthesis as tile area = tile cell area / 0.70
+and top regions = (top cell area + SRAM area) / 0.62, with the scan flops
+swapped in, and the outline then follows from the tile rows and the notch
+ratios. The first estimate and the sizes derived from the synthesis at 25
+roads a tile (runs T2 and A5 of the run table) are listed below.
 
-======================  ================================================
-Quantity                First estimate
-======================  ================================================
-Tile                    18,000 cells, 3,470 um2 at 70%, about 73 x 47.5 um
-Top own logic           30,000 cells and five SRAMs, 9,400 um2 at 62%
-Outline                 about 427 x 222 um, notch 150 x 89 um
-Hub                     vertical arm 13 um, horizontal arm 22 um
-West strip              22 um wide, SRAM column 5 x 42 um tall
-======================  ================================================
+==============  ==================================  ====================================
+Quantity        First estimate                      From synthesis, 25 roads
+==============  ==================================  ====================================
+Tile            18,000 cells, 3,470 um2 at 70%,     16,719 cells (17,937 placed),
+                about 73 x 47.5 um                  2,751 um2, core 77.8 x 50.8 um,
+                                                    die 79.9 x 52.9 um
+Top own logic   30,000 cells and five SRAMs,        27,211 cells (47,854 placed with
+                9,400 um2 at 62%                    taps and repeaters), 4,451 um2 and
+                                                    1,756 um2 of SRAM, regions 10,096 um2
+Outline         about 427 x 222 um,                 469.8 x 245.2 um,
+                notch 150 x 89 um                   notch 164.2 x 97.7 um
+Hub             arms 13 um and 22 um                arms 12.4 um and 21.1 um
+West strip      22 um wide                          21.1 um wide
+==============  ==================================  ====================================
+
+The planned size of the block is therefore about 335,000 placed cells,
+17,900 in each tile, in place of the first estimate of 320,000.
 
 Top utilization is the top's own cells and SRAMs over the hub and west strip
 alone. The target of 62% holds for the scan netlist at the floorplan. After
