@@ -11,6 +11,13 @@ def   = "build/mmtp_tile/final/mmtp_tile.def"
 gds   = "build/mmtp_tile/final/mmtp_tile.gds"
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The tile is tested where it stands, in the top, whose tables are SRAMs.
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
