@@ -155,9 +155,9 @@ clean-top:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's source checks at both levels, the flow at full size as far as it
-# goes, the floorplan and scan check, and sign-off's early run on each placed
-# layout.
+# Sign-off's source checks and mutants at both levels, the flow at full size
+# as far as it goes, the floorplan and scan check, and sign-off's early run
+# on each placed layout.
 SIGNOFF ?= signoff
 
 .PHONY: ci ci-bench ci-early
@@ -165,8 +165,8 @@ SIGNOFF ?= signoff
 ci: ci-bench place check ci-early
 
 ci-bench:
-	$(SIGNOFF) run signoff/mmtp_tile.toml --only lock,design,bench --out build/signoff/ci_tile
-	$(SIGNOFF) run signoff/mmtp.toml --only lock,design,bench --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/mmtp_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
+	$(SIGNOFF) run signoff/mmtp.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 
 ci-early: $(TILE)/place/mmtp_tile.def $(TOP)/place/mmtp.def
 	$(SIGNOFF) run signoff/mmtp_tile.toml --early $(TILE)/place/mmtp_tile.def
