@@ -136,9 +136,12 @@ The datapath cases are listed below.
      - High
      - Each index window is placed where the operand's range fills the
        table. The operands formed from differences use a low window that
-       saturates.
+       saturates. The first phi window still reached only 32 of 256 entries
+       over the workload, and was narrowed to the range of a track inside
+       one road, after which the workload reads 80.
      - 3.6
-     - ``+test=tables``, ``+test=workload``
+     - ``+test=tables``, ``+test=workload`` (entries read per table:
+       172, 158, 172, 80, 112)
 
 3 Control, resets and scan
 ==========================
