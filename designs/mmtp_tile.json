@@ -49,7 +49,16 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=boundary",
+      "+test=rank",
+      "+test=window",
+      "+test=thresholds",
+      "+test=fit_rounding",
+      "+test=tables",
+      "+test=resets_core +verilator+rand+reset+2",
+      "+test=resets_ctrl +verilator+rand+reset+2",
+      "+test=resets_both +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
