@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=boundary",
       "+test=rank",
+      "+test=picks",
       "+test=window",
       "+test=thresholds",
       "+test=fit_rounding",
