@@ -181,8 +181,8 @@ proc output_of {inst} {
 }
 
 # The next stage behind a net is the SI pin of a scan flop or a scan_out
-# port, searched through the buffers and inverter pairs that repair may have put
-# on the way.
+# port, searched through the buffers and inverter pairs that repair may have
+# put on the way. Repair also takes the kit's clock inverters for data.
 proc next_stage {net} {
     set queue [list $net]
     set seen {}
@@ -196,7 +196,7 @@ proc next_stage {net} {
         foreach load [loads_of $net] {
             set inst [$load getInst]
             if {[is_scan_flop [$inst getMaster]] && [[$load getMTerm] getName] eq "SI"} { return [list flop $inst] }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 set output [output_of $inst]
                 if {$output ne "" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }

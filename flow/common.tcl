@@ -17,11 +17,13 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # Tool hooks
 # ----------------------------------------------------------------------------
 # A stage calls run_hook at fixed points. The file named by FLOW_HOOKS may
-# define hook_NAME for the tool in use, and a missing hook does nothing.
+# define hook_NAME for the tool in use, and a missing hook does nothing. A
+# hook may return options that the stage adds to the command that follows.
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
 
-proc run_hook {name} {
-    if {[info commands hook_$name] ne ""} { hook_$name }
+proc run_hook {name args} {
+    if {[info commands hook_$name] ne ""} { return [hook_$name {*}$args] }
+    return {}
 }
 
 # ----------------------------------------------------------------------------
@@ -42,12 +44,22 @@ proc read_physical_views {} {
     }
 }
 
-proc read_timing_views {corner} {
+proc corner_libraries {corner} {
     global design sram_liberty
-    foreach lib [liberty_files $corner] { read_liberty $lib }
-    if {$design eq "mmtp"} {
-        read_liberty $sram_liberty
-        read_liberty [tile_liberty $corner]
+    set libs [liberty_files $corner]
+    if {$design eq "mmtp"} { lappend libs $sram_liberty [tile_liberty $corner] }
+    return $libs
+}
+
+# With more than one corner, each library is read under its corner's name.
+proc read_timing_views {corners} {
+    set ::timing_corners $corners
+    set scoped [expr {[llength $corners] > 1}]
+    if {$scoped} { define_corners {*}$corners }
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            if {$scoped} { read_liberty -corner $corner $lib } else { read_liberty $lib }
+        }
     }
 }
 
@@ -60,14 +72,63 @@ proc set_wire_values {} {
 }
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# From the clock tree on, every stage times setup at SS and hold at FF in one
+# session.
+set setup_corner   SS
+set hold_corner    FF
+set layout_corners [list $setup_corner $hold_corner]
+
+# ----------------------------------------------------------------------------
 # Stage files
 # ----------------------------------------------------------------------------
 # The database is kept for the next stage and the DEF for openroad, which
 # cannot read the database, and for pictures.
-proc open_stage {stage corner} {
+proc open_stage {stage corners} {
     global build_dir design
-    read_timing_views $corner
+    read_timing_views $corners
     read_db $build_dir/$stage/$design.odb
+}
+
+# The SDC is read again once the tree stands, so that the clocks propagate
+# and the port delays count from the registers' mean arrival. The shift mode
+# is timed beside the functional one, so that hold is also repaired on the
+# chains, whose ports the functional mode leaves out.
+proc read_tree_constraints {} {
+    global sdc_func sdc_shift dont_use_cells signal_layers clock_layers clock_wire_layer timing_corners
+    set ::clock_tree_built 1
+    set_mode func
+    read_sdc $sdc_func
+    set_mode shift
+    set scenes [lmap scene [get_scenes] { get_name $scene }]
+    foreach corner $timing_corners {
+        if {"shift_$corner" in $scenes} continue
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    }
+    read_sdc $sdc_shift
+    set_mode func
+    set_wire_values
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Both modes hold scan_en constant, which hides its buffer tree from the
+# repairs, while sign-off still holds its slews to the limits. The constant is
+# lifted for a repair and comes back with the next reading of the SDC.
+proc lift_scan_enable {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+}
+
+# The same SPEF serves every scene, since ASAP7 has one set of extraction
+# rules.
+proc read_parasitics {spef} {
+    foreach scene [get_scenes] { read_spef -corner [get_name $scene] $spef }
 }
 
 proc save_stage {stage} {
@@ -147,21 +208,82 @@ proc report_summary {stage} {
     puts $out [format "%-22s %.1f um2" "macro area" [dict get $figures macro_area]]
     puts $out [format "%-22s %.1f um2 (%s)" "utilization basis" [dict get $figures room] [dict get $figures basis]]
     puts $out [format "%-22s %.1f %%" utilization [expr {100 * [dict get $figures utilization]}]]
-    puts $out [format "%-22s %.1f ps" "setup wns" [worst_slack -max]]
-    puts $out [format "%-22s %.1f ps" "setup tns" [total_negative_slack -max]]
+    if {[llength $::timing_corners] > 1} {
+        foreach {side corner} [list max $::setup_corner min $::hold_corner] {
+            set name [dict get {max setup min hold} $side]
+            puts $out [format "%-22s %.1f ps" "$name wns $corner" [worst_slack -$side -scene $corner]]
+            puts $out [format "%-22s %.1f ps" "$name tns $corner" [total_negative_slack -$side -scene $corner]]
+        }
+        set shift_hold shift_$::hold_corner
+        if {$shift_hold in [lmap scene [get_scenes] { get_name $scene }]} {
+            puts $out [format "%-22s %.1f ps" "hold wns shift $::hold_corner" [worst_slack -min -scene $shift_hold]]
+        }
+    } else {
+        puts $out [format "%-22s %.1f ps" "setup wns" [worst_slack -max]]
+        puts $out [format "%-22s %.1f ps" "setup tns" [total_negative_slack -max]]
+    }
     close $out
 }
 
 proc report_stage {stage} {
     global report_dir
     set out $report_dir/${stage}_timing.rpt
-    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    if {[llength $::timing_corners] > 1} {
+        set late  [list -scenes $::setup_corner]
+        set early [list -scenes $::hold_corner]
+    } else {
+        set late  {}
+        set early {}
+    }
+    report_checks -path_delay max {*}$late -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1 > $out
-    report_checks -path_delay min -group_path_count 3 -digits 1 >> $out
+    report_checks -path_delay min {*}$early -group_path_count 3 -format full_clock_expanded -digits 1 >> $out
+    if {"shift_$::hold_corner" in [lmap scene [get_scenes] { get_name $scene }]} {
+        report_checks -path_delay min -scenes shift_$::hold_corner -group_path_count 3 -digits 1 >> $out
+    }
     report_wns -digits 1 >> $out
     report_tns -digits 1 >> $out
-    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+    report_wns -min -digits 1 >> $out
+    report_tns -min -digits 1 >> $out
     report_design_area > $report_dir/${stage}_area.rpt
     report_cell_usage  >> $report_dir/${stage}_area.rpt
     report_summary $stage
+    if {[llength $::timing_corners] > 1} {
+        lift_scan_enable
+        report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+        read_tree_constraints
+    } else {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+proc open_layout_stage {stage} {
+    global sdc_func dont_use_cells signal_layers clock_layers clock_wire_layer layout_corners
+    open_stage $stage $layout_corners
+    run_hook layout_setup
+    if {$stage eq "place"} {
+        read_sdc $sdc_func
+        set_wire_values
+        set_wire_rc -clock -layer $clock_wire_layer
+        set_dont_use $dont_use_cells
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+    } else {
+        read_tree_constraints
+    }
+}
+
+# Setup is repaired at the slow corner and hold at the fast one.
+proc repair_after_tree {setup_margin} {
+    global hold_margin
+    estimate_parasitics -placement
+    repair_design
+    run_hook setup_repair
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
 }

@@ -19,6 +19,15 @@ set block [ord::get_db_block]
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc floor_to {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
+# Least common multiple of two lengths, on the database grid
+proc common_step {a b} {
+    set a [ord::microns_to_dbu $a]
+    set b [ord::microns_to_dbu $b]
+    set product [expr {$a * $b}]
+    while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+    ord::dbu_to_microns [expr {$product / $a}]
+}
+
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
@@ -86,18 +95,23 @@ swap_scan_flops scan_en
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
+# The tile's pins sit on its own M5 tracks, so each tile starts on a site
+# that is also an M5 track of the top, or the router finds no way in.
+proc layer_pitch {name} { ord::dbu_to_microns [[[ord::get_db_tech] findLayer $name] getPitch] }
+set tile_step [common_step $site_width [layer_pitch $vertical_pin_layer]]
+
 set row_y [list $edge_margin [expr {$edge_margin + $tile_height + $channel_width}]]
 set upper_y [expr {$notch_height + $arm_north + $tile_gap}]
 lappend row_y $upper_y [expr {$upper_y + $tile_height + $channel_width}]
 
 foreach row $tile_rows y $row_y {
     lassign $row orientation tiles
-    set x [snap [expr {$strip + $tile_gap}] $site_width]
+    set x [snap [expr {$strip + $tile_gap}] $tile_step]
     foreach tile $tiles {
         set name [format $tile_name_format $tile]
         place_macro -macro_name $name -location [list $x [snap $y $row_height]] -orientation $orientation -exact
         [$block findInst $name] setPlacementStatus FIRM
-        set x [snap [expr {$x + $tile_width + $tile_gap}] $site_width]
+        set x [snap [expr {$x + $tile_width + $tile_gap}] $tile_step]
     }
 }
 
@@ -108,9 +122,12 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     $inst getName
 }]]
+# The SRAM pins lie on M4 tracks of the macro, so each SRAM starts on a row
+# that is also an M4 track of the top.
+set sram_step [common_step $row_height [layer_pitch $horizontal_pin_layer]]
 set y $edge_margin
 foreach name $srams {
-    place_macro -macro_name $name -location [list [floor_to $sram_edge_gap $site_width] [floor_to $y $row_height]] \
+    place_macro -macro_name $name -location [list [floor_to $sram_edge_gap $site_width] [floor_to $y $sram_step]] \
         -orientation $sram_orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
     set y [expr {$y + $sram_height + $sram_spacing}]

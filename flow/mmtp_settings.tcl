@@ -68,8 +68,10 @@ set north_pin_pitch      0.384
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+# Clock trunks run on M6 and M7, which cross the tiles. On lower layers they
+# would go round the tiles through the channels.
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M6-M7
 set top_layer     M7
 
 # ----------------------------------------------------------------------------
@@ -115,3 +117,35 @@ set scan_band_height 10.8
 # ----------------------------------------------------------------------------
 set place_density 0.70
 set setup_margin  0
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um, while the trunks run on M5
+# to M7 at 12 to 19 ohm/um, so the trees are sized with M5's values.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_skew_limit  25
+
+# SRAM clock pins join the register tree after it is built.
+set sram_clock_pin clk
+
+# The control tree is delayed at its root until its registers meet the core
+# tree's arrival at the core side of the register bus.
+set regbus_core_registers u_control.u_bus.*
+set control_delay_cell    BUFx2_ASAP7_75t_R
+set control_delay_most    40
+
+# ----------------------------------------------------------------------------
+# Repair after the trees
+# ----------------------------------------------------------------------------
+set tree_setup_margin 10
+set hold_margin       5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Sign-off read the reset path into the SRAM enables 12 ps worse than the
+# layout did, so the routed repair keeps 15 ps in hand.
+set route_setup_margin 15

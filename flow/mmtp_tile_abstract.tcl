@@ -13,13 +13,16 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 if {$view eq "lef"} {
-    read_db $build_dir/place/$design.odb
+    read_db $build_dir/final/$design.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 } else {
-    open_stage place $view
+    # The model would count the clock port's driving cell into every arc,
+    # so the view is written without port drivers.
+    open_stage final $view
     set port_drivers 0
+    set clock_tree_built 1
     read_sdc $sdc_func
     set_wire_values
-    estimate_parasitics -placement
+    read_spef $build_dir/final/$design.spef
     write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
 }

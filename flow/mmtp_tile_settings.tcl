@@ -49,3 +49,26 @@ set scan_band_height 5.4
 # ----------------------------------------------------------------------------
 set place_density  0.75
 set setup_margin   0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um, while the tree runs on M5 at
+# 19 ohm/um, so the tree is sized with M5's values.
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_skew_limit  20
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# Hold inside the tile reads a few ps worse in the top's flat timing than
+# alone, so the tile keeps 10 ps in hand.
+set tree_setup_margin 10
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_setup_margin 5

@@ -7,6 +7,7 @@ source flow/scan.tcl
 source flow/${design}_settings.tcl
 
 open_stage floorplan SS
+run_hook layout_setup
 read_sdc $sdc_func
 set_wire_values
 set_dont_use $dont_use_cells

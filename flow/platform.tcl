@@ -56,6 +56,13 @@ set tie_high     {TIEHIx1_ASAP7_75t_L H}
 set tie_low      {TIELOx1_ASAP7_75t_L L}
 set port_buffer  BUFx2_ASAP7_75t_R
 
+# The filler must match the threshold flavour of the cells beside it.
+set fill_cells {}
+foreach vt $vt_flavours {
+    set suffix [dict get $vt_suffix $vt]
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+
 # Fractional drive strengths crowd pin access, flops without a scan twin
 # (DFFHQx4, DFFLQx4, the asynchronous DFFASRHQN) cannot be chained, and scan
 # flops enter only through the swap after the floorplan.

@@ -1,0 +1,56 @@
+# ============================================================================
+# eco.tcl : repair on extracted parasitics of the routed layout
+# ============================================================================
+
+source flow/common.tcl
+source flow/clock_figures.tcl
+source flow/${design}_settings.tcl
+
+open_layout_stage route
+
+proc extract_corners {args} {
+    global platform_dir build_dir design
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$args
+    set spef $build_dir/eco/$design.spef
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    read_parasitics $spef
+}
+
+# ----------------------------------------------------------------------------
+# Control tree delay
+# ----------------------------------------------------------------------------
+# The routed core tree comes out faster than its estimate, so the control
+# tree's delay chain is set again on extracted wires. Nets whose pins change
+# are open until they are routed again, and the extraction while the chain
+# is set must take them as they are.
+if {$design eq "mmtp"} {
+    source flow/mmtp_clocks.tcl
+    extract_corners
+    global_route -start_incremental
+    set open_nets [run_hook open_net_extraction]
+    set touched [balance_control_tree $layout_corners [list extract_corners {*}$open_nets]]
+    detailed_placement
+    foreach name $touched {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_violations.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+lift_scan_enable
+run_hook routed_repair
+read_tree_constraints
+
+# ----------------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------------
+save_stage eco
+extract_corners
+report_stage eco
+report_clock_figures eco $layout_corners
+if {$design eq "mmtp"} { report_control_delay $report_dir/eco_control_delay.txt $layout_corners }

@@ -1,0 +1,107 @@
+# ============================================================================
+# mmtp_cts.tcl : top clock trees, SRAM clocks and control delay
+# ============================================================================
+
+source flow/common.tcl
+source flow/clock_figures.tcl
+source flow/mmtp_clocks.tcl
+source flow/mmtp_settings.tcl
+
+open_layout_stage place
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers that take their read data. They are taken off
+# here and hung on the register tree once it stands.
+set srams [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set inst
+}]
+foreach sram $srams {
+    [$sram findITerm $sram_clock_pin] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The core tree balances the tile pins with each tile's own insertion from
+# its timing view against the top's registers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    {*}[run_hook clock_tree_options]
+report_cts -out_file $report_dir/cts_tree.rpt
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer of its own, a copy of the core tree's leaf
+# buffer nearest its clock pin, driven from that buffer's input. Hung on the
+# leaf net itself, the SRAM's pin and wire slowed the edges of the registers
+# beside it past sign-off's clock slew limit.
+proc leaf_nets {clock} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_macro]} continue
+        regsub -all {([][])} [get_full_name $cell] {\\\1} name
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        dict set nets [$net getName] $net
+    }
+    dict values $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set leaves {}
+foreach net [leaf_nets core_clk] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    if {$found} { lappend leaves [list [$driver getInst] $x $y] }
+}
+foreach sram $srams {
+    set pin [$sram findITerm $sram_clock_pin]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+    }
+    $pin connect [[$best findITerm A] getNet]
+    set buffer [insert_buffer -load_pins [list [$sram getName]/$sram_clock_pin] -buffer_cell [[$best getMaster] getName] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name sram_clock -net_name sram_clock]
+    puts [format "%s/%s behind %s, a copy of %s %.1f um away" [$sram getName] $sram_clock_pin \
+        [get_full_name $buffer] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# Control tree delay
+# ----------------------------------------------------------------------------
+read_tree_constraints
+estimate_parasitics -placement
+balance_control_tree $layout_corners {estimate_parasitics -placement}
+report_control_delay $report_dir/cts_control_delay.txt $layout_corners
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+read_tree_constraints
+repair_after_tree $tree_setup_margin
+
+# ----------------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------------
+save_stage cts
+report_stage cts
+report_clock_figures cts $layout_corners
