@@ -55,3 +55,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The stereo sums are 8 bits wide (MMTP Block Specification, section 2.3)
+# and wrap, so bit 8 of each stereo lane's 9-bit offset cannot change a sum and
+# its register is removed in synthesis. Lanes 4 to 7 are the stereo lanes.
+[[allow]]
+what   = "unread_input"
+names  = ["bus_offset[44]", "bus_offset[53]", "bus_offset[62]", "bus_offset[71]"]
+reason = "bit 8 of a stereo lane's offset; the 8-bit stereo sums wrap, so it changes no result"

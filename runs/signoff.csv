@@ -1,0 +1,17 @@
+name,figure,value
+mmtp_tile,bench_hits_per_cycle,8
+mmtp_tile,bench_latency_cycles,35
+mmtp_tile,bench_traffic_end_ns,8034.7
+mmtp_tile,bench_traffic_start_ns,6038.3
+mmtp_tile,cell_area_um2,3034.07
+mmtp_tile,core_area_um2,3947.1
+mmtp_tile,die_area_um2,4229.37
+mmtp_tile,excepted_endpoints,4
+mmtp_tile,exceptions,4
+mmtp_tile,hold_slack_ns,0.01181
+mmtp_tile,period_ns,0.7338
+mmtp_tile,power_mw,4.50716
+mmtp_tile,setup_slack_ns,0.028643
+mmtp_tile,synth_cells,16719
+mmtp_tile,timed_endpoints,12988
+mmtp_tile,wire_length_um,115542
