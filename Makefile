@@ -354,3 +354,13 @@ equiv-tile: $(CHECKS)/netlist/mmtp_tile_functional.v
 equiv-top: $(CHECKS)/netlist/mmtp_functional.v
 	$(call logged,$(call TOP_EQUIV,$<,$(CHECKS)/equiv_mmtp.txt),$(CHECKS)/logs/equiv_top.log)
 	@grep -E "^(time|verdict)" $(CHECKS)/equiv_mmtp.txt
+
+# ============================================================================
+# Pictures for the documents
+# ============================================================================
+# Smaller copies of the final layouts, committed under doc/images.
+.PHONY: images
+
+images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_tile.lef
+	$(call logged,PICTURE_WIDTH=1200 PICTURE_OUT=doc/images/mmtp_tile_final.png $(call PICTURE_CMD,mmtp_tile,$(TILE),final),$(TILE)/logs/picture_doc.log)
+	$(call logged,PICTURE_WIDTH=1600 PICTURE_OUT=doc/images/mmtp_final.png $(call PICTURE_CMD,mmtp,$(TOP),final),$(TOP)/logs/picture_doc.log)

@@ -18,7 +18,10 @@ if {$design eq "mmtp"} {
 }
 read_def $build_dir/$stage/$design.def
 
-# Supply straps hide the cells, so they are left out of the picture.
-save_image -width 2000 \
+# Supply straps hide the cells, so they are left out of the picture. The
+# documents take a smaller copy, named by PICTURE_OUT.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+set out   [expr {[info exists ::env(PICTURE_OUT)] ? $::env(PICTURE_OUT) : "$build_dir/$stage/$design.png"}]
+save_image -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    [file normalize $build_dir/$stage/$design.png]
+    [file normalize $out]
