@@ -88,16 +88,16 @@ set rail_width 0.018
 set grid_straps {
     M5 {0.12  0.072 5.4  0.3}
     M6 {0.288 0.096 5.4  0.513}
-    M7 {0.544 0.544 21.6 2.0}
-    M8 {1.6   1.6   25.0 3.0}
-    M9 {1.6   1.6   25.0 3.0}
+    M7 {0.544 0.544 10.8 2.0}
+    M8 {1.8   1.6   12.5 3.0}
+    M9 {1.8   1.6   12.5 3.0}
 }
 
 # The default via arrays between these straps break the cut spacing rules, so
-# the connections take an explicit cut pitch.
+# the connections take an explicit cut pitch, keyed by lower and upper layer.
 set grid_cut_pitch {
-    M6 M7 {0.078 0.078}
-    M8 M9 {0.114 0.114}
+    M6 {M7 {0.078 0.078}}
+    M8 {M9 {0.114 0.114}}
 }
 
 # The platform gives M8 and M9 no resistance, which stops drop analysis.
