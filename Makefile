@@ -213,15 +213,29 @@ clean-top:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Sign-off's source checks and mutants at both levels, the flow at full size
-# as far as it goes, the floorplan and scan check, and sign-off's early run
-# on each placed layout.
+# The flow to GDS and the tile's views, the floorplan and scan check, the
+# project's checks on the routed layouts, and sign-off's whole run at the
+# tile and then at the top, whose levels check reads the tile's run. Each
+# part runs in a make of its own, because the checks choose their layout
+# when make reads this file.
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-bench ci-early
+.PHONY: ci ci-bench ci-early signoff-tile signoff-top
 
-ci: ci-bench place check ci-early
+ci:
+	$(MAKE) all
+	$(MAKE) check
+	$(MAKE) checks
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
 
+signoff-tile:
+	$(SIGNOFF) run signoff/mmtp_tile.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/mmtp.toml
+
+# Sign-off's source checks alone, while the layout is not wanted
 ci-bench:
 	$(SIGNOFF) run signoff/mmtp_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
 	$(SIGNOFF) run signoff/mmtp.toml --only lock,design,bench,mutants --out build/signoff/ci_top
