@@ -190,7 +190,9 @@ The cases of the control port, the resets and scan are listed below.
        registered core reset is asserted. Tables are undefined after scan
        and must be written again.
      - 6
-     - Scan shift simulation (planned, with the scan chains)
+     - Open: the scan shift check shifts a pattern through every chain of
+       the routed netlists, but the all-ones shift followed by a functional
+       edge is not simulated yet
 
 4 Physical design
 =================
@@ -228,8 +230,8 @@ The cases of the floorplan, the clocks and the power grid are listed below.
        Integration Notes (section 2) give both clocks' insertion delay at
        each corner as a requirement on the neighbours' clocks.
      - Notes 2
-     - Sign-off port budget and clock checks, insertion figures (pending
-       the clock trees)
+     - Sign-off port budget and clock checks (pass, run A8); insertion
+       figures in the Integration Notes (section 2.1)
    * - R8
      - At the register bus the core tree is about 300 ps deep and the
        control tree about 50 ps. Request bits need 110 to 170 ps of hold
@@ -241,7 +243,8 @@ The cases of the floorplan, the clocks and the power grid are listed below.
        register bus are placed together. The pins must rise within 20 ps,
        which the constraints add as uncertainty between the clocks.
      - 7, Notes 1
-     - Flat timing report (planned, after the clock trees)
+     - Flat timing report: register-bus crossings at +23.1 ps setup (SS)
+       and +32.3 ps hold (FF) with the trees 31.0 ps apart at SS, run A8
    * - C5
      - The top's static drop analysis loaded only the SRAMs, while the tiles
        hold about 90% of the cells.
@@ -250,7 +253,8 @@ The cases of the floorplan, the clocks and the power grid are listed below.
        applied at its supply pins in the top's analysis. The top's check
        fails when a macro has no power figure.
      - 9
-     - IR-drop check (planned, after routing)
+     - Sign-off IR-drop check with each tile at its own run's 4.51 mW:
+       1.55% on the top's grid, run A8
 
 5 Coverage
 ==========
@@ -288,12 +292,46 @@ Check                     Scope
 ========================  =====================================================
 Floorplan check           top and tile utilization as defined in section 8.1 of
                           the specification, at every placement
-Flat timing report        register-bus paths between the clocks at SS and FF
-                          (planned, after the clock trees)
+Flat timing report        road loops of all 16 instances, register-bus paths
+                          and tile boundaries at SS and FF (``make checks``)
 Port budget, clock        sign-off checks of the port budgets and the clock
-checks                    insertion (pending the clock trees)
+checks                    insertion on the routed top
 IR-drop check             sign-off static drop of the top with every tile's
-                          power (planned, after routing)
-Scan shift simulation     shift of all ones, resets, table reload and
-                          read-back (planned, with the scan chains)
+                          power, fed at the bumps
+Scan shift simulation     a pattern through every chain of both routed
+                          netlists (``make checks``); the all-ones shift,
+                          resets, table reload and read-back of R10 are not
+                          simulated yet
 ========================  =====================================================
+
+6 Mutant survivors
+==================
+
+Sign-off draws mutants from the RTL and runs the testbench on each. The
+survivors of the last whole runs (T3 at the tile, A8 at the top) are listed
+below, each with the reason no run catches it. None is caught by any
+present run, so each stays a listed weakness.
+
+========  =======  ==============================================================
+Run       Mutant   Change and reason
+========  =======  ==============================================================
+T3        18       ``offset_above[7]`` of the first stereo lane's decode stuck
+                   at 0. The offset lies in -10 to 10 (specification, section
+                   2.1), so the corrected offset o + 21 lies in 11 to 31 and
+                   bit 7 of the 8-bit sum field is never 1 for a hit that
+                   reaches the tile. Only a tile input outside the mapper's
+                   range would show it.
+T3        110      the rank stage counter's reset stuck inactive. The counter
+                   is a shift register of ``close``, which is low while the
+                   core reset is held, and the specification's minimum reset
+                   of 16 cycles flushes its six stages.
+A8        3        a road clock gate's test enable stuck at 0. It shows only
+                   while ``scan_en`` is 1, which the functional bench never
+                   drives; the scan shift check does drive it, on the
+                   netlist and not on mutants.
+A8        90, 95   a road clock gate's enable stuck at 1. Without a hit in the
+                   road's three bins and without a clear, the road's next
+                   state equals its present state, so the extra edges reload
+                   the same values: the change costs power but alters no
+                   output.
+========  =======  ==============================================================

@@ -39,15 +39,27 @@ time as the port registers, that is, the insertion delay below after the
 edge at this block's pin. Any difference between the two arrivals is taken
 from the port budget.
 
-The insertion delays of both clocks are listed below.
+The insertion delays of both clocks are listed below: the mean arrival at
+the block's registers after the edge at its clock pin, midway between early
+and late, from the final layout's clock report (run A8 of the runs record,
+layout of commit ba35419). The port registers lie within the spread given of
+that mean; the limit on the spread is 5% of the period or 30 ps, whichever
+is larger (36.7 ps for core_clk, 73.4 ps for ctrl_clk).
 
 =====================  =============================  =============================
-Corner                 core_clk insertion             ctrl_clk insertion
+Corner                 core_clk insertion (spread)    ctrl_clk insertion (spread)
 =====================  =============================  =============================
-SS 0.63 V 100 C        pending the clock-tree run     pending the clock-tree run
-TT                     pending the clock-tree run     pending the clock-tree run
-FF                     pending the clock-tree run     pending the clock-tree run
+SS 0.63 V 100 C        512.2 ps (14.8 ps)             550.4 ps (1.4 ps)
+TT                     361.0 ps (14.6 ps)             376.3 ps (1.3 ps)
+FF                     274.4 ps (14.6 ps)             275.5 ps (1.3 ps)
 =====================  =============================  =============================
+
+The control tree carries a chain of 18 delay cells at its root. At the
+register-bus registers the core tree's arrival is 31.0 ps earlier than the
+control tree's at SS and 6.4 ps later at FF. The register-bus crossing paths
+absorb that difference: in the flat timing report of the same layout their
+worst slacks are +23.1 ps (setup, control to core) and +32.3 ps (hold, core
+to control, at FF).
 
 2.2 Port budgets
 ----------------
@@ -89,8 +101,9 @@ ctrl_rst_n      ctrl_clk    8 cycles
 
 The outline is an L with a notch cut from the south-east corner at 35% of
 the width and 40% of the height. The notch holds the chip's front-end link
-receivers. The first estimate of the outline is about 427 x 222 um with a
-notch of 150 x 89 um. The final figures are those of the abstract view.
+receivers. At RTL freeze the outline is 469.8 x 245.16 um with a notch of
+164.16 x 97.74 um, 99,131 um2 of die (the MMTP Block Specification, section
+8.3). The first estimate was about 427 x 222 um with a notch of 150 x 89 um.
 
 The pin sides are listed below.
 
@@ -119,17 +132,35 @@ M8, M9       the top's power mesh for VDD and VSS
 M9           connection of the chip's straps at the bump positions
 ===========  ==============================================================
 
-The top's static drop analysis takes the bump positions as its supply
-sources, so the chip's VDD and VSS straps must reach the M9 mesh there. The
-block's static drop limit is 3% per rail, shared as 1% inside a tile and 2%
-for the top's grid. Each SRAM is taken at 2.0 mW. The tiles' power, and so
-the block's total, is pending their sustained-workload runs.
+The M8 and M9 straps are 1.8 um wide on a 12.5 um pitch, VDD and VSS 1.6 um
+apart, M9 running north to south. The top's static drop analysis takes the
+bumps as its supply sources: 42 bumps a rail on a 50 um grid, rows of VDD
+and VSS alternating 25 um apart, the first VDD bump at (10, 10) um and the
+first VSS bump at (10, 35) um, each a 16 um pad on its rail's nearest M9
+strap. The chip's bump map must give each rail at least this density, or
+the drop is to be checked again. The block's static drop limit is 3% per
+rail, shared as 1% inside a tile and 2% for the top's grid. Each SRAM is
+taken at 2.0 mW.
+
+The measured figures of the sustained workload (run A8 of the runs record,
+at TT) are listed below.
+
+===========================  ============================================
+Figure                       Value
+===========================  ============================================
+Block power                  130.0 mW, of which 101.1 mW in the macros
+                             (16 tiles at 4.51 mW, the rest in the SRAMs)
+Tile power                   4.51 mW each
+Static drop, top grid        1.55% (10.8 mV), both rails within 2%
+Static drop, tile            0.26% (1.8 mV), against 1%
+===========================  ============================================
 
 6 Scan
 ======
 
-The block is full scan with 40 chains of at most 1,500 flip-flops each.
-Every chain is clocked by one clock only.
+The block is full scan with 40 chains. Every chain is clocked by one clock
+only. Each tile chain holds 1,598 flip-flops, the top's core chains 827
+each and the control chain 90.
 
 ==========  ==========  =====================================================
 Chains      Clock       Location
@@ -156,18 +187,21 @@ table entries again before traffic.
 7 Hand-off views
 ================
 
-The views below are produced by the flow. None has been produced yet, and
-the Status column names the step that each one waits for.
+The views below are produced by ``make all`` in ``build/``. None is
+committed.
 
 ============  ======================================  ==========================
 View          Content                                 Status
 ============  ======================================  ==========================
-GDS           the top with its tiles and SRAMs        pending sign-off
-LEF           abstract with the pins of section 4     pending placement and
-                                                      routing
-Netlist       gate-level top and tile                 pending synthesis and
-                                                      routing
-Liberty       timing model at SS, TT and FF           pending sign-off timing
-SPEF          parasitics of the routed top and tile   pending routing
-SDC           one file per mode (func, shift)         pending the constraints
+GDS           the top with its tiles; the SRAMs are   produced
+              empty cells, the kit has no layout
+DEF           routed top and tile                     produced
+Netlist       gate-level top and tile, routed         produced
+SPEF          parasitics of the routed top and tile   produced
+Tile LEF      abstract of the routed tile             produced
+Tile Liberty  timing model at SS, TT and FF, each     produced
+              written in a session of its own
+SDC           one file per mode (func, shift)         in ``constraints/``
+Top LEF and   abstract and timing model of the top    not produced yet
+Liberty
 ============  ======================================  ==========================

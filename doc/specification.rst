@@ -489,8 +489,21 @@ Hub             arms 13 um and 22 um                arms 12.4 um and 21.1 um
 West strip      22 um wide                          21.1 um wide
 ==============  ==================================  ====================================
 
-The planned size of the block is therefore about 335,000 placed cells,
-17,900 in each tile, in place of the first estimate of 320,000.
+The planned size of the block was therefore about 335,000 placed cells,
+17,900 in each tile, in place of the first estimate of 320,000. The routed
+layouts (runs T3 and A8 of the run table) hold more, because the clock
+trees and the timing and hold repairs add cells after placement, and the
+planned size is corrected to them, counted as sign-off counts placed cells
+(without fill, decap or tap cells).
+
+===========================  ===========================================
+Quantity                     Routed, 25 roads
+===========================  ===========================================
+Tile                         19,696 placed cells, 16,716 logic cells
+Top own logic                38,516 placed cells, 27,067 logic cells
+Whole block                  353,652 placed cells (16 x 19,696 +
+                             38,516), 294,523 logic cells
+===========================  ===========================================
 
 Top utilization is the top's own cells and SRAMs over the hub and west strip
 alone. The target of 62% holds for the scan netlist at the floorplan. After
@@ -529,12 +542,30 @@ inputs            330 ps input     45% of the period for the top's wire
 outputs           330 ps output    45% of the period for the top's wire
 ================  ===============  =========================================
 
+8.3 Outline at RTL freeze
+-------------------------
+
+The outline at RTL freeze (section 11) is listed below, from the routed
+layouts of runs T3 and A8.
+
+===========================  ===========================================
+Quantity                     Value
+===========================  ===========================================
+Top bounding box             469.8 x 245.16 um (115,176 um2)
+Notch, south-east            164.16 x 97.74 um
+Top die area                 99,131 um2
+Tile                         79.92 x 52.92 um (4,229 um2), core
+                             77.76 x 50.76 um
+===========================  ===========================================
+
 9 Layers and power
 ==================
 
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes
 signals to M7 and uses M8 and M9 for the power mesh, fed at bump positions
-given as power sources. The static drop limit of 3% per rail is shared as
+given as power sources. The top's straps are M5 and M6 on a 5.4 um pitch,
+M7 on 10.8 um, and M8 and M9 at 1.8 um wide on 12.5 um. The bumps of each
+rail stand on a 50 um grid, rows of the two rails alternating 25 um apart. The static drop limit of 3% per rail is shared as
 1% inside a tile and 2% for the top's grid, because the drops add. Each SRAM
 is taken at 2.0 mW, and each tile at the power of its own sustained-workload
 run.
@@ -546,6 +577,22 @@ The design is full scan with synchronous resets and gated clocks. Chains
 are stitched by location, two in each tile and eight in the top (seven on
 ``core_clk``, one on ``ctrl_clk``), never mix the two clocks, and hold
 about 1,500 flip-flops at most. The floorplan check allows 1,600, because a
-tile holds about 3,100 flip-flops in its two chains. Tile t's chain c is top chain 2t + c. Shift runs at
+tile holds about 3,100 flip-flops in its two chains (1,598 each at 25
+roads). Tile t's chain c is top chain 2t + c. Shift runs at
 100 MHz in mode ``shift`` with ``scan_en`` held at 1. In mode ``func``
 ``scan_en`` is held at 0.
+
+11 RTL freeze
+=============
+
+The RTL is frozen as it stands at commit 519a6ea, the last change to
+``rtl/``. The freeze is declared after the first routed layouts of both
+levels passed the whole sign-off run (runs T3 and A8) and the project's
+flat timing, scan shift, four-state and equivalence checks on them. These
+runs called for no RTL change: every timing check closes with positive
+slack, including the core reset's path from its port register to the
+control logic at the north end of the west strip, so the control logic
+keeps the port copy of the core reset and its documented timing (section
+5.2). From the freeze on, an RTL change needs a reason from a report, a
+review case or a failing test, named in its commit message. The outline at
+freeze is given in section 8.3.

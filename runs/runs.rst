@@ -13,19 +13,28 @@ Each run is named by level and number, and its record follows the table.
 Setup figures are at SS with ideal clocks, 5% derates and 22 ps
 uncertainty, unless the stage says otherwise. Hold, overflow and router
 figures are given from the first routed stage on. Area is the placed cell
-area without taps and fill.
+area without taps and fill. Sign-off rows give sign-off's own figures on
+the routed layout (extracted parasitics, setup at SS, hold at FF, cells
+without fill, decap or tap cells), and DRC is its count of judged markers.
+Run A7 was a power and IR run alone on an intermediate grid, b uilt from
+the work tree after commit d34f13f with the grid changes of ba35419 but M7
+straps still on a 21.6 um pitch; no commit holds that grid.
 
-======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
-Run     Level   Commit    Stage        WNS ps    TNS ps    Hold  Overflow  DRC  Cells      Area um2
-======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
-T1      tile    8d10d91   place        +23.2     0         --    --        --   16,748     2,686.8
-A1      top     8d10d91   place        0.0       0         --    --        --   46,767     6,294.9
-A2      top     2fd9328   place        void      void      --    --        --   46,544     6,396.3
-T2      tile    e809c13   place        +27.7     0         --    --        --   17,937     2,837.8
-A3      top     e809c13   place        +20.9     0         --    --        --   47,841     6,654.9
-A4      top     519a6ea   place        +34.4     0         --    --        --   47,877     6,571.2
-A5      top     2f5db27   place        +37.8     0         --    --        --   47,854     6,607.2
-======  ======  ========  ===========  ========  ========  ====  ========  ===  =========  ============
+======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
+Run     Level   Commit    Stage        WNS ps    TNS ps    Hold   Overflow  DRC     Cells      Area um2
+======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
+T1      tile    8d10d91   place        +23.2     0         --     --        --      16,748     2,686.8
+A1      top     8d10d91   place        0.0       0         --     --        --      46,767     6,294.9
+A2      top     2fd9328   place        void      void      --     --        --      46,544     6,396.3
+T2      tile    e809c13   place        +27.7     0         --     --        --      17,937     2,837.8
+A3      top     e809c13   place        +20.9     0         --     --        --      47,841     6,654.9
+A4      top     519a6ea   place        +34.4     0         --     --        --      47,877     6,571.2
+A5      top     2f5db27   place        +37.8     0         --     --        --      47,854     6,607.2
+T3      tile    3845518   sign-off     +28.6     0         +11.8  0         0       19,696     3,034.1
+A6      top     3845518   sign-off     +16.3     0         +9.6   0         19,158  38,207     5,404.0
+A7      top     (trial)   IR only      --        --        --     --        --      --         --
+A8      top     ba35419   sign-off     +24.5     0         +9.6   0         0       38,516     5,487.5
+======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
 =========
@@ -38,4 +47,6 @@ Record                            Runs
 first_placement.rst               T1, A1
 plane_relay.rst                   A2
 sizing.rst                        T2, A3, A4, A5
+routed_signoff.rst                T3, A6, A7, A8
 ================================  ==============================================
+
