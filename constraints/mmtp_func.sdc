@@ -91,11 +91,11 @@ set_output_delay {*}$ctrl_outside -min 0   $axi_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Chains 0 to 38 shift on core_clk and chain 39 on ctrl_clk. Their ports get
+# Chains 0 to 54 shift on core_clk and chain 55 on ctrl_clk. Their ports get
 # the budgets of the other ports of their clock.
 set core_chain_inputs  {}
 set core_chain_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 55} {incr chain} {
     lappend core_chain_inputs  "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
@@ -103,10 +103,10 @@ set_input_delay  {*}$core_outside -max 290 [get_ports $core_chain_inputs]
 set_input_delay  {*}$core_outside -min 0   [get_ports $core_chain_inputs]
 set_output_delay {*}$core_outside -max 400 [get_ports $core_chain_outputs]
 set_output_delay {*}$core_outside -min 0   [get_ports $core_chain_outputs]
-set_input_delay  {*}$ctrl_outside -max 735 [get_ports {scan_in[39]}]
-set_input_delay  {*}$ctrl_outside -min 0   [get_ports {scan_in[39]}]
-set_output_delay {*}$ctrl_outside -max 735 [get_ports {scan_out[39]}]
-set_output_delay {*}$ctrl_outside -min 0   [get_ports {scan_out[39]}]
+set_input_delay  {*}$ctrl_outside -max 735 [get_ports {scan_in[55]}]
+set_input_delay  {*}$ctrl_outside -min 0   [get_ports {scan_in[55]}]
+set_output_delay {*}$ctrl_outside -max 735 [get_ports {scan_out[55]}]
+set_output_delay {*}$ctrl_outside -min 0   [get_ports {scan_out[55]}]
 
 # The chains carry no functional data: the shift mode times them.
 set_false_path -from [get_ports scan_in*]

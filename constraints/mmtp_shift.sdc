@@ -54,7 +54,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Chain ports
 # ----------------------------------------------------------------------------
-# Chains 0 to 38 shift on core_clk and chain 39 on ctrl_clk. The tester gets
+# Chains 0 to 54 shift on core_clk and chain 55 on ctrl_clk. The tester gets
 # 30% of the shift period on each side.
 set tester_budget 3000
 set core_outside [at_mean_arrival core_clk]
@@ -62,7 +62,7 @@ set ctrl_outside [at_mean_arrival ctrl_clk]
 
 set core_chain_inputs  {}
 set core_chain_outputs {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 55} {incr chain} {
     lappend core_chain_inputs  "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
@@ -70,7 +70,7 @@ set core_inputs  [get_ports [concat $core_chain_inputs {hit_* core_rst_n}]]
 set core_outputs [get_ports [concat $core_chain_outputs {seg_*}]]
 
 set ctrl_inputs [get_ports {
-    scan_in[39]
+    scan_in[55]
     ctrl_rst_n
     s_axi_awvalid s_axi_awaddr
     s_axi_wvalid  s_axi_wdata  s_axi_wstrb
@@ -79,7 +79,7 @@ set ctrl_inputs [get_ports {
     s_axi_rready
 }]
 set ctrl_outputs [get_ports {
-    scan_out[39]
+    scan_out[55]
     s_axi_awready
     s_axi_wready
     s_axi_bvalid  s_axi_bresp

@@ -43,16 +43,16 @@ s_axi_rready           in     1       ctrl_clk
 s_axi_rdata            out    32      ctrl_clk
 s_axi_rresp            out    2       ctrl_clk
 scan_en                in     1       both       scan shift enable
-scan_in                in     40      both       chain inputs
-scan_out               out    40      both       chain outputs
+scan_in                in     56      both       chain inputs
+scan_out               out    56      both       chain outputs
 =====================  =====  ======  =========  ==================================
 
 Lane p of the hit ports belongs to plane p. Planes 0 to 3 are horizontal,
 planes 4 and 5 are U, and planes 6 and 7 are V. ``seg_valid`` is high for
 one cycle per segment word, and ``seg_word`` is 0 when ``seg_valid`` is low.
-The segment port has no back-pressure. Scan chains 0 to 31 run through the
-tiles, chains 32 to 38 through the top's core registers and chain 39
-through its control registers.
+The segment port has no back-pressure. Scan chains 0 to 47 run through the
+tiles (chain c of tile t is chain 3t + c), chains 48 to 54 through the
+top's core registers and chain 55 through its control registers.
 
 2 Tile ports
 ============
@@ -80,8 +80,8 @@ cand_sum_h     out    9       horizontal offset sum, two's complement
 cand_sum_u     out    8       U offset sum
 cand_sum_v     out    8       V offset sum
 scan_en        in     1       scan shift enable
-scan_in        in     2       chain inputs
-scan_out       out    2       chain outputs
+scan_in        in     3       chain inputs
+scan_out       out    3       chain outputs
 =============  =====  ======  ===================================================
 
 ``bus_close`` high in a cycle means that the state built up before this

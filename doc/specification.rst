@@ -574,13 +574,14 @@ run.
 =======
 
 The design is full scan with synchronous resets and gated clocks. Chains
-are stitched by location, two in each tile and eight in the top (seven on
+are stitched by location, three in each tile and eight in the top (seven on
 ``core_clk``, one on ``ctrl_clk``), never mix the two clocks, and hold
-about 1,500 flip-flops at most. The floorplan check allows 1,600, because a
-tile holds about 3,100 flip-flops in its two chains (1,598 each at 25
-roads). Tile t's chain c is top chain 2t + c. Shift runs at
-100 MHz in mode ``shift`` with ``scan_en`` held at 1. In mode ``func``
-``scan_en`` is held at 0.
+at most 1,500 flip-flops, which the floorplan check enforces. A tile holds
+3,196 flip-flops, so its chains hold 1,065 or 1,066. Tile t's chain c is
+top chain 3t + c, so chains 0 to 47 run through the tiles, chains 48 to 54
+through the top's core registers and chain 55 through the control
+registers. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
+1. In mode ``func`` ``scan_en`` is held at 0.
 
 11 RTL freeze
 =============

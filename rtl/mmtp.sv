@@ -256,8 +256,8 @@ module mmtp
     .cand_sum_u        (tile_cand[0].sum_u),
     .cand_sum_v        (tile_cand[0].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[1:0]),
-    .scan_out          (scan_out[1:0])
+    .scan_in           (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[0*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_1 (
@@ -277,8 +277,8 @@ module mmtp
     .cand_sum_u        (tile_cand[1].sum_u),
     .cand_sum_v        (tile_cand[1].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3:2]),
-    .scan_out          (scan_out[3:2])
+    .scan_in           (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[1*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_2 (
@@ -298,8 +298,8 @@ module mmtp
     .cand_sum_u        (tile_cand[2].sum_u),
     .cand_sum_v        (tile_cand[2].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[5:4]),
-    .scan_out          (scan_out[5:4])
+    .scan_in           (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[2*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_3 (
@@ -319,8 +319,8 @@ module mmtp
     .cand_sum_u        (tile_cand[3].sum_u),
     .cand_sum_v        (tile_cand[3].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:6]),
-    .scan_out          (scan_out[7:6])
+    .scan_in           (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[3*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_4 (
@@ -340,8 +340,8 @@ module mmtp
     .cand_sum_u        (tile_cand[4].sum_u),
     .cand_sum_v        (tile_cand[4].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[9:8]),
-    .scan_out          (scan_out[9:8])
+    .scan_in           (scan_in[4*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[4*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_5 (
@@ -361,8 +361,8 @@ module mmtp
     .cand_sum_u        (tile_cand[5].sum_u),
     .cand_sum_v        (tile_cand[5].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[11:10]),
-    .scan_out          (scan_out[11:10])
+    .scan_in           (scan_in[5*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[5*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_6 (
@@ -382,8 +382,8 @@ module mmtp
     .cand_sum_u        (tile_cand[6].sum_u),
     .cand_sum_v        (tile_cand[6].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[13:12]),
-    .scan_out          (scan_out[13:12])
+    .scan_in           (scan_in[6*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[6*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_7 (
@@ -403,8 +403,8 @@ module mmtp
     .cand_sum_u        (tile_cand[7].sum_u),
     .cand_sum_v        (tile_cand[7].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:14]),
-    .scan_out          (scan_out[15:14])
+    .scan_in           (scan_in[7*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[7*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_8 (
@@ -424,8 +424,8 @@ module mmtp
     .cand_sum_u        (tile_cand[8].sum_u),
     .cand_sum_v        (tile_cand[8].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[17:16]),
-    .scan_out          (scan_out[17:16])
+    .scan_in           (scan_in[8*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[8*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_9 (
@@ -445,8 +445,8 @@ module mmtp
     .cand_sum_u        (tile_cand[9].sum_u),
     .cand_sum_v        (tile_cand[9].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[19:18]),
-    .scan_out          (scan_out[19:18])
+    .scan_in           (scan_in[9*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[9*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_10 (
@@ -466,8 +466,8 @@ module mmtp
     .cand_sum_u        (tile_cand[10].sum_u),
     .cand_sum_v        (tile_cand[10].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[21:20]),
-    .scan_out          (scan_out[21:20])
+    .scan_in           (scan_in[10*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[10*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_11 (
@@ -487,8 +487,8 @@ module mmtp
     .cand_sum_u        (tile_cand[11].sum_u),
     .cand_sum_v        (tile_cand[11].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:22]),
-    .scan_out          (scan_out[23:22])
+    .scan_in           (scan_in[11*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[11*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_12 (
@@ -508,8 +508,8 @@ module mmtp
     .cand_sum_u        (tile_cand[12].sum_u),
     .cand_sum_v        (tile_cand[12].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[25:24]),
-    .scan_out          (scan_out[25:24])
+    .scan_in           (scan_in[12*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[12*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_13 (
@@ -529,8 +529,8 @@ module mmtp
     .cand_sum_u        (tile_cand[13].sum_u),
     .cand_sum_v        (tile_cand[13].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[27:26]),
-    .scan_out          (scan_out[27:26])
+    .scan_in           (scan_in[13*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[13*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_14 (
@@ -550,8 +550,8 @@ module mmtp
     .cand_sum_u        (tile_cand[14].sum_u),
     .cand_sum_v        (tile_cand[14].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[29:28]),
-    .scan_out          (scan_out[29:28])
+    .scan_in           (scan_in[14*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[14*TILE_CHAINS +: TILE_CHAINS])
   );
 
   mmtp_tile u_tile_15 (
@@ -571,8 +571,8 @@ module mmtp
     .cand_sum_u        (tile_cand[15].sum_u),
     .cand_sum_v        (tile_cand[15].sum_v),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:30]),
-    .scan_out          (scan_out[31:30])
+    .scan_in           (scan_in[15*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out          (scan_out[15*TILE_CHAINS +: TILE_CHAINS])
   );
 
   // --------------------------------------------------------------------------
@@ -628,7 +628,7 @@ module mmtp
   // --------------------------------------------------------------------------
   // Top scan chains
   // --------------------------------------------------------------------------
-  // Chains 32 to 39 run through the top's own registers and are stitched in
+  // Chains 48 to 55 run through the top's own registers and are stitched in
   // the layout, so their outputs are tied low here.
   assign scan_out[SCAN_CHAINS-1:NUM_TILES*TILE_CHAINS] = '0;
 

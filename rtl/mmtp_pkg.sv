@@ -54,7 +54,7 @@ package mmtp_pkg;
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
-  localparam int TILE_CHAINS = 2;
+  localparam int TILE_CHAINS = 3;
   localparam int TOP_CHAINS  = 8;
   localparam int SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS;
 
