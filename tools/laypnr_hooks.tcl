@@ -28,11 +28,6 @@ proc hook_layout_setup {} {
     set_signoff_parts -noise_cures 0
 }
 
-# Extraction otherwise refuses a layout with open nets.
-proc hook_open_net_extraction {} {
-    list -allow_connection_faults
-}
-
 # Repair on extracted wires, with routing and extraction after each round
 proc hook_routed_repair {} {
     repair_routed_timing -setup_margin $::route_setup_margin -hold_margin $::hold_margin \
@@ -55,4 +50,38 @@ proc hook_final_checks {} {
     dict for {kind count} $markers { puts $out [format "  %-30s %d" $kind $count] }
     puts $out [format "%-32s %d" "wiring faults" $faults]
     close $out
+}
+
+# ----------------------------------------------------------------------------
+# Flow gates
+# ----------------------------------------------------------------------------
+# The timer's warnings for an SDC query that finds no object
+set unmatched_query_messages {STA-0349 STA-0351 STA-0354 STA-0355 STA-0359 STA-0361 STA-0363 STA-0366}
+
+# Runs the script that reads the SDCs and returns each warning of a query
+# that matched nothing. The warnings still reach the log.
+proc hook_unmatched_queries {script} {
+    tee -variable text $script
+    set misses {}
+    foreach line [split $text \n] {
+        if {![regexp {^\[WARNING (STA-\d+)\] (.*)$} $line -> id message]} continue
+        if {$id in $::unmatched_query_messages || [string match "* not found." $message]} { lappend misses $line }
+    }
+    return $misses
+}
+
+# Opens, dead ends and rings of the routed wiring, by metal alone
+proc hook_wiring_faults {} {
+    check_wiring
+}
+
+# ----------------------------------------------------------------------------
+# Routed clock trees
+# ----------------------------------------------------------------------------
+# The trees are sized on M5's wire values, but routed on M6 and M7 around
+# the power straps, which spreads the core tree's arrivals. Each round evens
+# them out to the level's skew bound, with routing and extraction.
+proc hook_routed_clock_repair {} {
+    repair_clock_tree -max_skew $::clock_skew_limit -judge_by skew \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
