@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : placed layout against floorplan and scan targets
+# check_floorplan.tcl : layout against floorplan, scan and Vt targets
 # ============================================================================
 # Runs in openroad on the DEF of a stage, because openroad cannot read the
 # database of the layout tool. Any failed item ends it with exit code 1.
@@ -22,7 +22,8 @@ set targets {
     mmtp      {utilization 0.62 top_layer M7 supply_layer M9}
 }
 set target [dict get $targets $design]
-set max_chain         1600
+set max_chain         1500
+set slvt_most         0.32
 set channel_least     8.0
 set channel_most      12.0
 set utilization_slack 0.01
@@ -139,11 +140,17 @@ if {$stage eq "floorplan" && $design eq "mmtp_tile"} {
 } elseif {$stage eq "floorplan"} {
     set ok [expr {$utilization <= $goal + $utilization_slack}]
     set rule "at most [expr {100 * ($goal + $utilization_slack)}]%"
-} else {
+} elseif {$stage eq "place"} {
     set ok [expr {$utilization <= $goal + $repair_growth}]
     set rule "at most [expr {100 * ($goal + $repair_growth)}]% after repair"
 }
-verdict $ok "utilization" [format "%.1f%% (%s)" [expr {100 * $utilization}] $rule]
+# The target holds at the floorplan. On a routed layout, with the tree and
+# every repair in it, the figure is only reported.
+if {[info exists ok]} {
+    verdict $ok "utilization" [format "%.1f%% (%s)" [expr {100 * $utilization}] $rule]
+} else {
+    puts [format "INFO  utilization %.1f%% at stage %s" [expr {100 * $utilization}] $stage]
+}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -451,6 +458,23 @@ if {[llength $macros]} {
 if {[info exists inner_x]} {
     verdict [expr {$outside_die == 0}] "keep-outs: notch" "$outside_die cells in the notch"
 }
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+# The specification counts cells, not area, and leaves out the physical-only
+# cells and the macros.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical_only $master]} continue
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {double($slvt_cells) / max(1, $logic_cells)}]
+verdict [expr {$logic_cells > 0 && $slvt_share <= $slvt_most}] "vt mix: slvt share" \
+    [format "%.1f%% of %d cells (at most %.0f%%)" [expr {100 * $slvt_share}] $logic_cells [expr {100 * $slvt_most}]]
 
 # ----------------------------------------------------------------------------
 # Verdict

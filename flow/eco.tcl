@@ -8,9 +8,9 @@ source flow/${design}_settings.tcl
 
 open_layout_stage route
 
-proc extract_corners {args} {
+proc extract_corners {} {
     global platform_dir build_dir design
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$args
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef $build_dir/eco/$design.spef
     file mkdir [file dirname $spef]
     write_spef $spef
@@ -20,16 +20,17 @@ proc extract_corners {args} {
 # ----------------------------------------------------------------------------
 # Control tree delay
 # ----------------------------------------------------------------------------
-# The routed core tree comes out faster than its estimate, so the control
-# tree's delay chain is set again on extracted wires. Nets whose pins change
-# are open until they are routed again, and the extraction while the chain
-# is set must take them as they are.
+# The routed core tree is evened out first. It comes out faster than its
+# estimate, so the control tree's delay chain is set again from extracted
+# wires. The chain is planned in one round from the cell delays measured in
+# place, and the nets whose pins change are routed again before the next
+# extraction.
 if {$design eq "mmtp"} {
     source flow/mmtp_clocks.tcl
+    run_hook routed_clock_repair
     extract_corners
     global_route -start_incremental
-    set open_nets [run_hook open_net_extraction]
-    set touched [balance_control_tree $layout_corners [list extract_corners {*}$open_nets]]
+    set touched [balance_control_tree $layout_corners {} 1]
     detailed_placement
     foreach name $touched {
         set net [[ord::get_db_block] findNet $name]
@@ -37,6 +38,7 @@ if {$design eq "mmtp"} {
     }
     global_route -end_incremental
     detailed_route -output_drc $report_dir/eco_violations.rpt
+    extract_corners
 }
 
 # ----------------------------------------------------------------------------
@@ -54,3 +56,9 @@ extract_corners
 report_stage eco
 report_clock_figures eco $layout_corners
 if {$design eq "mmtp"} { report_control_delay $report_dir/eco_control_delay.txt $layout_corners }
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates eco

@@ -38,3 +38,9 @@ read_parasitics $spef
 report_stage final
 report_clock_figures final $layout_corners
 run_hook final_checks
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates final

@@ -37,3 +37,9 @@ estimate_parasitics -global_routing
 save_stage groute
 report_stage groute
 report_clock_figures groute $layout_corners
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates groute

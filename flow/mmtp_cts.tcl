@@ -61,6 +61,7 @@ proc net_driver {net} {
 }
 
 set leaves {}
+set sram_leaves {}
 foreach net [leaf_nets core_clk] {
     set driver [net_driver $net]
     if {$driver eq ""} continue
@@ -83,6 +84,44 @@ foreach sram $srams {
         -buffer_name sram_clock -net_name sram_clock]
     puts [format "%s/%s behind %s, a copy of %s %.1f um away" [$sram getName] $sram_clock_pin \
         [get_full_name $buffer] [$best getName] [ord::dbu_to_microns $best_distance]]
+    dict set sram_leaves [get_full_name $buffer] [list [$sram getName]/$sram_clock_pin $best]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffer sizes
+# ----------------------------------------------------------------------------
+# The SRAM's clock pin loads its buffer far more than a leaf's registers do,
+# so a copy of the leaf's cell can leave the SRAM tens of ps late. Each
+# buffer takes the clock buffer that brings the SRAM nearest to the mean
+# arrival of the registers on the leaf it was copied from, at both corners.
+read_tree_constraints
+estimate_parasitics -placement
+dict for {buffer entry} $sram_leaves {
+    lassign $entry sram_pin leaf
+    set neighbours {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        regsub -all {([][])} [[$iterm getInst] getName] {\\\1} name
+        lappend neighbours [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+    set targets {}
+    foreach corner $layout_corners {
+        set times [lmap pin $neighbours { clock_arrival $pin core_clk $corner }]
+        dict set targets $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set best_master ""
+    set best_offset 1e9
+    foreach master $clock_buffers {
+        replace_cell [get_cells $buffer] $master
+        estimate_parasitics -placement
+        set offset 0.0
+        foreach corner $layout_corners {
+            set offset [expr {max($offset, abs([clock_arrival [get_pins $sram_pin] core_clk $corner] - [dict get $targets $corner]))}]
+        }
+        if {$offset < $best_offset} { set best_offset $offset; set best_master $master }
+    }
+    replace_cell [get_cells $buffer] $best_master
+    puts [format "%s: %s, %.1f ps from its leaf's registers" $buffer $best_master $best_offset]
 }
 
 # ----------------------------------------------------------------------------
@@ -90,7 +129,7 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 read_tree_constraints
 estimate_parasitics -placement
-balance_control_tree $layout_corners {estimate_parasitics -placement}
+balance_control_tree $layout_corners {estimate_parasitics -placement} 2
 report_control_delay $report_dir/cts_control_delay.txt $layout_corners
 
 # ----------------------------------------------------------------------------
@@ -105,3 +144,9 @@ repair_after_tree $tree_setup_margin
 save_stage cts
 report_stage cts
 report_clock_figures cts $layout_corners
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates cts

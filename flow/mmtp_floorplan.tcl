@@ -288,6 +288,37 @@ spread_pins $lanes_north $vertical_pin_layer notch_north [expr {$inner_x + $corn
 place_edge_pin core_clk $horizontal_pin_layer notch_west [expr {$notch_height - $corner_gap / 2}]
 place_edge_pin core_rst_n $vertical_pin_layer notch_north [expr {$inner_x + $corner_gap / 2}]
 
+# Notch obstruction on the pin layers
+# The floorplan blocks the notch on every layer, and the router reads each
+# hit pin that abuts it as a short and an end-of-line fault. The blockage
+# counts as wide metal, which needs 72 nm of spacing on M4 and M5, so on the
+# two pin layers it starts two track pitches away from the notch's inner
+# edges. That gap is narrower than a wire with its spacing on both sides, so
+# nothing can be routed in it.
+proc open_notch_edge {layer_name edge} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set gap [expr {2 * [$layer getPitch]}]
+    set inner [ord::microns_to_dbu $::inner_x]
+    set notch_top [ord::microns_to_dbu $::notch_height]
+    set changed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $layer || [$box xMin] != $inner || [$box yMax] != $notch_top} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        odb::dbObstruction_destroy $obstruction
+        switch $edge {
+            notch_west  { set x1 [expr {$x1 + $gap}] }
+            notch_north { set y2 [expr {$y2 - $gap}] }
+        }
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr changed
+    }
+    if {$changed != 1} { error "expected one notch obstruction on $layer_name, found $changed" }
+}
+open_notch_edge $horizontal_pin_layer notch_west
+open_notch_edge $vertical_pin_layer notch_north
+
 # Control port on the north edge above the strip's north end.
 set axi [port_names s_axi_*]
 set half [expr {[llength $axi] / 2}]
@@ -323,3 +354,9 @@ dict for {name entry} $fence_report {
     puts $summary [format "fence %-13s %10.1f um2 in %d cells" $name $area $members]
 }
 close $summary
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates floorplan

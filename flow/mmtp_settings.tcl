@@ -107,8 +107,8 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Scan
 # ----------------------------------------------------------------------------
 set scan_chains {
-    core_clk {32 33 34 35 36 37 38}
-    ctrl_clk {39}
+    core_clk {48 49 50 51 52 53 54}
+    ctrl_clk {55}
 }
 set scan_band_height 10.8
 
@@ -132,16 +132,18 @@ set clock_skew_limit  25
 set sram_clock_pin clk
 
 # The control tree is delayed at its root until its registers meet the core
-# tree's arrival at the core side of the register bus.
+# tree's arrival at the core side of the register bus. The chain mixes an
+# RVT and an SLVT buffer, whose delays scale differently from SS to FF, so
+# that it can match the core tree at both corners.
 set regbus_core_registers u_control.u_bus.*
-set control_delay_cell    BUFx2_ASAP7_75t_R
+set control_delay_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 set control_delay_most    40
 
 # ----------------------------------------------------------------------------
 # Repair after the trees
 # ----------------------------------------------------------------------------
 set tree_setup_margin 10
-set hold_margin       5
+set hold_margin       8
 
 # ----------------------------------------------------------------------------
 # Routing

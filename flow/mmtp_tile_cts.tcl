@@ -28,3 +28,9 @@ repair_after_tree $tree_setup_margin
 save_stage cts
 report_stage cts
 report_clock_figures cts $layout_corners
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates cts

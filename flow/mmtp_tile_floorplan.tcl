@@ -18,14 +18,13 @@ set_dont_use $dont_use_cells
 # Outline
 # ----------------------------------------------------------------------------
 set scan_area   [scan_netlist_area]
-set core_area   [expr {$scan_area / $target_utilization}]
-set core_width  [expr {sqrt($core_area / $core_aspect)}]
-set sites       [expr {int(ceil($core_width / $site_width))}]
-set rows        [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+if {$scan_area / ($core_width * $core_height) > $target_utilization + 0.01} {
+    error [format "scan netlist of %.1f um2 does not fit the frozen core at %.0f%%" $scan_area [expr {100 * $target_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -95,3 +94,9 @@ puts $summary [format "utilization        %10.1f %%" [expr {100 * $scan_area / (
 puts $summary [format "signal pins        %10d, %.3f um apart" [llength $signal_ports] $pin_spacing]
 close $summary
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates floorplan

@@ -8,10 +8,11 @@ set sdc_shift constraints/mmtp_tile_shift.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the scan netlist, so that the swap after the
-# floorplan does not move the utilization off its target.
+# The core was sized from the scan netlist at 70% and is held at that outline
+# since RTL freeze. A netlist that no longer fits it stops the floorplan.
 set target_utilization 0.70
-set core_aspect        [expr {47.5 / 73.0}]
+set core_sites         1440
+set core_rows          188
 set core_margin        1.08
 
 set pin_edge   top
@@ -41,7 +42,7 @@ set strap_offset 0.3
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_chains      {core_clk {0 1}}
+set scan_chains      {core_clk {0 1 2}}
 set scan_band_height 5.4
 
 # ----------------------------------------------------------------------------
@@ -64,11 +65,12 @@ set clock_skew_limit  20
 # Repair after the tree
 # ----------------------------------------------------------------------------
 # Hold inside the tile reads a few ps worse in the top's flat timing than
-# alone, so the tile keeps 10 ps in hand.
+# alone, so the tile keeps 12 ps in hand.
 set tree_setup_margin 10
-set hold_margin       10
+set hold_margin       12
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_setup_margin 5
+# The routed tile keeps the setup margin of its first signed-off layout.
+set route_setup_margin 25

@@ -61,3 +61,9 @@ dict for {chain entry} $chain_lengths {
     puts $summary [format "chain %-3d %-9s %5d flops" $chain $clock $length]
 }
 close $summary
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates place
