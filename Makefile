@@ -21,8 +21,11 @@ CORNERS  := SS TT FF
 TOP_KEEP := mmtp_reset_reg mmtp_control mmtp_ingest mmtp_mapper mmtp_broadcast mmtp_merge mmtp_fit mmtp_seg_out
 
 FLOW_COMMON := tools/tools.mk $(PNR_HOOKS) flow/platform.tcl flow/common.tcl
-TILE_FLOW   := $(FLOW_COMMON) flow/scan.tcl flow/mmtp_tile_settings.tcl constraints/mmtp_tile_func.sdc
-TOP_FLOW    := $(FLOW_COMMON) flow/scan.tcl flow/mmtp_settings.tcl constraints/mmtp_func.sdc
+FLOW_GATES  := flow/gates.tcl signoff/pending
+TILE_FLOW   := $(FLOW_COMMON) $(FLOW_GATES) flow/scan.tcl flow/mmtp_tile_settings.tcl constraints/mmtp_tile_func.sdc \
+               constraints/mmtp_tile_shift.sdc
+TOP_FLOW    := $(FLOW_COMMON) $(FLOW_GATES) flow/scan.tcl flow/mmtp_settings.tcl constraints/mmtp_func.sdc \
+               constraints/mmtp_shift.sdc
 TILE_VIEWS  := $(TILE)/views/mmtp_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/mmtp_tile_$(corner).lib)
 
 LAYOUT_ENV  = DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE)
@@ -213,36 +216,91 @@ clean-top:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The flow to GDS and the tile's views, the floorplan and scan check, the
-# project's checks on the routed layouts, and sign-off's whole run at the
-# tile and then at the top, whose levels check reads the tile's run. Each
-# part runs in a make of its own, because the checks choose their layout
-# when make reads this file.
-SIGNOFF ?= signoff
+# Sign-off's source checks of both levels run beside the flow, each in a
+# folder of its own. The flow stops on its own gates (flow/gates.tcl). The
+# placement checks, sign-off's early run and equivalence then read the
+# layouts that the flow left, each in a make of its own, because the checks
+# choose their layout when make reads this file. The bench's probe runs come
+# last.
+SIGNOFF       ?= signoff
+SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-bench ci-early signoff-tile signoff-top
+.PHONY: ci ci-flow ci-source-tile ci-source-top ci-early signoff signoff-tile signoff-top check-final
 
 ci:
-	$(MAKE) all
+	$(MAKE) -j3 ci-flow ci-source-tile ci-source-top
 	$(MAKE) check
-	$(MAKE) checks
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
+	$(MAKE) ci-early
+	$(MAKE) equiv
+	$(MAKE) probes
 
-signoff-tile:
-	$(SIGNOFF) run signoff/mmtp_tile.toml
+ci-flow:
+	$(MAKE) -j1 all
 
-signoff-top:
-	$(SIGNOFF) run signoff/mmtp.toml
+ci-source-tile:
+	$(SIGNOFF) run signoff/mmtp_tile.toml --only $(SOURCE_CHECKS) --out build/signoff/ci_tile > build/ci_source_tile.log 2>&1 \
+	    || { tail -60 build/ci_source_tile.log; exit 1; }
+	@tail -3 build/ci_source_tile.log
 
-# Sign-off's source checks alone, while the layout is not wanted
-ci-bench:
-	$(SIGNOFF) run signoff/mmtp_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
-	$(SIGNOFF) run signoff/mmtp.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+ci-source-top:
+	$(SIGNOFF) run signoff/mmtp.toml --only $(SOURCE_CHECKS) --out build/signoff/ci_top > build/ci_source_top.log 2>&1 \
+	    || { tail -60 build/ci_source_top.log; exit 1; }
+	@tail -3 build/ci_source_top.log
 
 ci-early: $(TILE)/place/mmtp_tile.def $(TOP)/place/mmtp.def
 	$(SIGNOFF) run signoff/mmtp_tile.toml --early $(TILE)/place/mmtp_tile.def
 	$(SIGNOFF) run signoff/mmtp.toml --early $(TOP)/place/mmtp.def
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run of each level, the tile first, because the top's levels check
+# reads the tile's run. Only a last line of SIGNOFF PASS passes. RELEASE=1
+# holds both to the release bars.
+SIGNOFF_ARGS := $(if $(RELEASE),--release)
+
+signoff-tile signoff-top: signoff-%:
+	@mkdir -p build
+	$(SIGNOFF) run signoff/$(if $(filter tile,$*),mmtp_tile,mmtp).toml $(SIGNOFF_ARGS) > build/signoff_$*.log 2>&1; \
+	    status=$$?; tail -25 build/signoff_$*.log; test $$status -eq 0 && tail -1 build/signoff_$*.log | grep -q '^SIGNOFF PASS'
+
+# The floorplan, scan and Vt targets on the routed layouts of both levels
+check-final: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def
+	$(call CHECK_CMD,mmtp_tile,$(TILE),final)
+	$(call CHECK_CMD,mmtp,$(TOP),final)
+
+# Every level from its sources to GDS, sign-off's whole run at each level,
+# then the project's checks. Each step runs in a make of its own with its
+# log in build/signoff_logs, and the summary gives one verdict line a step.
+SIGNOFF_SUMMARY := build/signoff_summary.txt
+SIGNOFF_LOGS    := build/signoff_logs
+
+define signoff_step
+	@started=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(2).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	printf '%-5s %-44s %5d s\n' $$verdict '$(1)' $$(( $$(date +%s) - started )) | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && : > $(SIGNOFF_SUMMARY)
+	@date -u '+started %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
+	$(call signoff_step,flow of both levels to GDS,all)
+	$(call signoff_step,placement targets of both levels,check)
+	$(call signoff_step,routed targets of both levels,check-final)
+	$(call signoff_step,sign-off of mmtp_tile,signoff-tile)
+	$(call signoff_step,sign-off of mmtp,signoff-top)
+	$(call signoff_step,flat timing and road-loop report,road-loop-report)
+	$(call signoff_step,flat timing verdicts,flat-timing-verdicts)
+	$(call signoff_step,scan shift of mmtp_tile,scan-sim-tile)
+	$(call signoff_step,scan shift of mmtp,scan-sim-top)
+	$(call signoff_step,four-state reset,xstate)
+	$(call signoff_step,clock and enable probes,probes)
+	$(call signoff_step,equivalence of mmtp_tile,equiv-tile)
+	$(call signoff_step,equivalence of mmtp,equiv-top)
+	$(call signoff_step,latency report,latency-report)
+	$(call signoff_step,hand-off views of both levels,handoff)
+	@date -u '+ended   %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # ============================================================================
 # Project checks
@@ -257,7 +315,7 @@ CHECK_THREADS := 4
 .PHONY: checks flat-timing flat-timing-SS flat-timing-FF scan-sim scan-sim-tile scan-sim-top
 .PHONY: xstate xstate-3 xstate-4 xstate-5 equiv equiv-tile equiv-top
 
-checks: flat-timing scan-sim xstate equiv
+checks: flat-timing scan-sim xstate probes equiv
 
 # ----------------------------------------------------------------------------
 # Layout netlists
@@ -307,6 +365,17 @@ flat-timing-SS flat-timing-FF: flat-timing-%: $(TILE_NETLIST) $(TOP_NETLIST) $(F
 	$(call logged,$(call FLAT_CMD,$*),$(CHECKS)/logs/flat_timing_$*.log)
 	@grep -E "^(PASS|FAIL)" $(CHECKS)/flat_timing_$*.txt
 
+# The reports that the road-loop record was written from, read again for
+# their own verdicts
+.PHONY: flat-timing-verdicts
+flat-timing-verdicts:
+	@for corner in SS FF; do \
+	    report=$(CHECKS)/flat_timing_$$corner.txt; \
+	    test -s $$report || { echo "FAIL  no report $$report"; exit 1; }; \
+	    grep -E "^(PASS|FAIL)" $$report; \
+	    grep -q "^PASS" $$report && ! grep -q "^FAIL" $$report || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -325,16 +394,18 @@ $(CELL_MODELS):
 
 scan-sim: scan-sim-tile scan-sim-top
 
+# The bench takes the chain counts from the package and the table contents
+# from the reference model.
 scan-sim-tile: $(TILE_NETLIST) $(CELL_MODELS)
-	$(call logged,$(call sim_netlist,$(CELL_MODELS),$(TILE_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,,\
+	$(call logged,$(call sim_netlist,$(CELL_MODELS),rtl/mmtp_pkg.sv $(TILE_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,,\
 	    +chains=$(TILE)/reports/scan_chains.txt),$(CHECKS)/logs/scan_shift_tile.log)
-	@grep "^scan shift:" $(CHECKS)/logs/scan_shift_tile.log
+	@grep "^scan shift: passed" $(CHECKS)/logs/scan_shift_tile.log
 
 scan-sim-top: $(TILE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
-	$(call logged,$(call sim_netlist,$(CELL_MODELS),tb/models/fakeram7_256x32.sv $(TILE_NETLIST) $(TOP_NETLIST) \
-	    checks/scan_shift_tb.sv,scan_shift_tb,MMTP_TOP,+chains=$(TOP)/reports/scan_chains.txt \
+	$(call logged,$(call sim_netlist,$(CELL_MODELS),rtl/mmtp_pkg.sv model/mmtp_model.sv tb/models/fakeram7_256x32.sv \
+	    $(TILE_NETLIST) $(TOP_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,MMTP_TOP,+chains=$(TOP)/reports/scan_chains.txt \
 	    +tile_chains=$(TILE)/reports/scan_chains.txt),$(CHECKS)/logs/scan_shift_top.log)
-	@grep "^scan shift:" $(CHECKS)/logs/scan_shift_top.log
+	@grep "^scan shift: passed" $(CHECKS)/logs/scan_shift_top.log
 
 # ----------------------------------------------------------------------------
 # Reset without unknowns
@@ -350,6 +421,29 @@ xstate: $(XSTATE_RUNS)
 $(XSTATE_RUNS): xstate-%:
 	$(call logged,$(call sim_rtl,$(XSTATE_FILES),xstate_tb,$*),$(CHECKS)/logs/xstate_$*.log)
 	@grep -E "^(core reset|x check)" $(CHECKS)/logs/xstate_$*.log
+
+# ----------------------------------------------------------------------------
+# Clock and enable probes
+# ----------------------------------------------------------------------------
+# Every bench run with MMTP_PROBES defined, which adds the checks on the
+# gated clocks and the SRAM chip enables inside the design. Sign-off's bench
+# runs without them, because it refuses references into the design.
+PROBE_CONFIG := signoff/mmtp.toml
+PROBE_SCRIPT := $(PYTHON) checks/latency_report.py
+PROBE_RUNS    = $(shell $(PROBE_SCRIPT) runs $(PROBE_CONFIG))
+PROBE_FILES   = $(shell $(PROBE_SCRIPT) files $(PROBE_CONFIG))
+PROBE_TOP     = $(shell $(PROBE_SCRIPT) top $(PROBE_CONFIG))
+
+.PHONY: probes
+probes:
+	@rm -rf $(CHECKS)/probes
+	$(MAKE) --no-print-directory -j3 SIM_THREADS=1 $(foreach run,$(PROBE_RUNS),$(CHECKS)/probes/$(run).log)
+
+$(CHECKS)/probes/%.log:
+	$(call logged,$(call sim_rtl,$(PROBE_FILES),$(PROBE_TOP),1) -DMMTP_PROBES $$($(PROBE_SCRIPT) plusargs $(PROBE_CONFIG) $*),$@.run)
+	@grep -q "^BENCH PASS" $@.run && grep -q "^probes:" $@.run || { tail -20 $@.run; exit 1; }
+	@grep "^probes:" $@.run | sed 's/^/$*: /'
+	@mv $@.run $@
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -378,3 +472,134 @@ equiv-top: $(CHECKS)/netlist/mmtp_functional.v
 images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_tile.lef
 	$(call logged,PICTURE_WIDTH=1200 PICTURE_OUT=doc/images/mmtp_tile_final.png $(call PICTURE_CMD,mmtp_tile,$(TILE),final),$(TILE)/logs/picture_doc.log)
 	$(call logged,PICTURE_WIDTH=1600 PICTURE_OUT=doc/images/mmtp_final.png $(call PICTURE_CMD,mmtp,$(TOP),final),$(TOP)/logs/picture_doc.log)
+
+# ============================================================================
+# Reports
+# ============================================================================
+# Records in runs/, written by the generators in checks/ with the commit and
+# the state of the work tree they were made from.
+.PHONY: reports road-loop-report latency-report
+
+REPORT_COMMIT = $(shell git rev-parse --short HEAD)
+REPORT_TREE   = $(if $(shell git diff --quiet HEAD -- || echo changed; git ls-files --others --exclude-standard),modified,clean)
+REPORT_DATE   = $(shell date -u '+%Y-%m-%d %H:%M UTC')
+REPORT_ARGS   = --commit $(REPORT_COMMIT) --tree $(REPORT_TREE) --date '$(REPORT_DATE)'
+
+reports: road-loop-report latency-report
+
+# ----------------------------------------------------------------------------
+# Road loops
+# ----------------------------------------------------------------------------
+# Flat timing runs in a make of its own whose failure is ignored, so that a
+# negative loop slack still reaches the record. Its old reports are removed
+# first to avoid reading a stale one.
+ROAD_LOOP_REPORTS := $(CHECKS)/flat_timing_SS.txt $(CHECKS)/flat_timing_FF.txt
+
+road-loop-report:
+	@rm -f $(ROAD_LOOP_REPORTS)
+	-@$(MAKE) --no-print-directory -k flat-timing
+	$(PYTHON) checks/road_loop_report.py --reports $(ROAD_LOOP_REPORTS) $(REPORT_ARGS) --out runs/road_loop.rst
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+# Every run of the top's bench from RTL, three side by side with one thread
+# each. A run keeps its exit status beside its log and never stops make, so
+# that the record sees every run.
+BENCH_CONFIG := signoff/mmtp.toml
+BENCH_LOGS   := $(CHECKS)/bench
+LATENCY_CMD  := $(PYTHON) checks/latency_report.py
+
+BENCH_RUNS  = $(shell $(LATENCY_CMD) runs $(BENCH_CONFIG))
+BENCH_FILES = $(shell $(LATENCY_CMD) files $(BENCH_CONFIG))
+BENCH_TOP   = $(shell $(LATENCY_CMD) top $(BENCH_CONFIG))
+
+latency-report:
+	@rm -rf $(BENCH_LOGS)
+	-@$(MAKE) --no-print-directory -k -j3 SIM_THREADS=1 $(foreach run,$(BENCH_RUNS),$(BENCH_LOGS)/$(run).log)
+	$(LATENCY_CMD) report $(BENCH_CONFIG) --logs $(BENCH_LOGS) $(REPORT_ARGS) --out runs/latency.rst
+
+$(BENCH_LOGS)/%.log:
+	@mkdir -p $(@D)
+	@echo "  $@"
+	@$(call sim_rtl,$(BENCH_FILES),$(BENCH_TOP),1) $$($(LATENCY_CMD) plusargs $(BENCH_CONFIG) $*) \
+	    > $@ 2>&1; echo $$? > $(@D)/$*.status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, Liberty at every corner, netlists with and without the physical
+# cells, SPEF and stand-alone SDCs of both routed levels, checked together at
+# the end. The tile's LEF and Liberty are the ones the top was built with.
+# ASAP7 has one set of extraction rules, so each level has one SPEF, which
+# serves every corner.
+HANDOFF       := build/handoff
+HANDOFF_MODES := func shift
+
+.PHONY: handoff view-accuracy
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v $(1).spef \
+    $(foreach corner,$(CORNERS),$(1)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(1)_$(mode)_$(corner).sdc)))
+
+VIEW_CMD = $(call LAYOUT_ENV,$(1),build/$(1)) VIEW_DIR=$(HANDOFF)/$(1) VIEW=$(2) $(PNR_CMD) flow/mmtp_abstract.tcl
+
+handoff: $(call handoff_views,mmtp_tile) $(call handoff_views,mmtp) checks/handoff_views.py
+	$(PYTHON) checks/handoff_views.py --corners $(CORNERS) --modes $(HANDOFF_MODES) \
+	    --level mmtp_tile $(HANDOFF)/mmtp_tile $(TILE)/final/mmtp_tile.def \
+	    --level mmtp $(HANDOFF)/mmtp $(TOP)/final/mmtp.def
+
+# The views of one level, from its design name and its other inputs. The
+# SPEF is a product of the final stage, so it follows the database.
+define handoff_level
+$(HANDOFF)/$(1)/inputs.sha256: build/$(1)/final/$(1).odb $(2) flow/mmtp_abstract.tcl FORCE
+	$$(call stamp)
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).spef: build/$(1)/final/$(1).odb
+	@mkdir -p $$(@D)
+	cp build/$(1)/final/$(1).spef $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v &: $(HANDOFF)/$(1)/inputs.sha256
+	$$(call logged,$$(call VIEW_CMD,$(1),netlist),$(HANDOFF)/logs/$(1)_netlist.log)
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/inputs.sha256
+	$$(call logged,MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    $$(call VIEW_CMD,$(1),sdc),$(HANDOFF)/logs/$(1)_$$*.log)
+endef
+
+$(eval $(call handoff_level,mmtp_tile,$(TILE_FLOW) constraints/mmtp_tile_shift.sdc))
+$(eval $(call handoff_level,mmtp,$(TILE_VIEWS) $(TOP_FLOW) constraints/mmtp_shift.sdc))
+
+$(patsubst $(TILE)/views/%,$(HANDOFF)/mmtp_tile/%,$(TILE_VIEWS)): $(HANDOFF)/mmtp_tile/%: $(TILE)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mmtp/mmtp.lef: $(HANDOFF)/mmtp/inputs.sha256
+	$(call logged,$(call VIEW_CMD,mmtp,lef),$(HANDOFF)/logs/mmtp_lef.log)
+
+$(HANDOFF)/mmtp/mmtp_%.lib: $(HANDOFF)/mmtp/inputs.sha256
+	$(call logged,$(call VIEW_CMD,mmtp,$*),$(HANDOFF)/logs/mmtp_$*.log)
+
+# ----------------------------------------------------------------------------
+# View accuracy
+# ----------------------------------------------------------------------------
+# The top's Liberty and the tile's against flat timing of the routed top at
+# SS and FF. Each part of a corner runs in a session of its own: the flat
+# top in both modes, the top over the tile's views, and the top's own view.
+VIEW_ACCURACY  := $(CHECKS)/view_accuracy
+ACCURACY_PARTS := flat_func flat_shift tiles_func model_func model_shift
+
+ACCURACY_CMD = PART=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) OUT=$(4) \
+    sta -no_init -no_splash -threads 1 -exit checks/view_accuracy.tcl
+
+view-accuracy: $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(VIEW_ACCURACY)/$(part)_$(corner).txt))
+	$(call logged,$(call ACCURACY_CMD,table,,,$(VIEW_ACCURACY)/view_accuracy.txt),$(VIEW_ACCURACY)/logs/table.log)
+	@cat $(VIEW_ACCURACY)/view_accuracy.txt
+
+$(VIEW_ACCURACY)/%.txt: $(call handoff_views,mmtp_tile) $(call handoff_views,mmtp) checks/view_accuracy.tcl
+	$(call logged,$(call ACCURACY_CMD,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@),\
+	    $(VIEW_ACCURACY)/logs/$*.log)

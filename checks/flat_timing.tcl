@@ -139,7 +139,7 @@ proc run {} {
     out ""
     out "Road loops (worst path from a road's mask and sum registers back to the same road's)"
     out ""
-    out [format "%-10s %-6s %10s %11s  %-12s %s" instance corner "slack ps" "SLVT share" road "cells on path"]
+    out [format "%-10s %-6s %10s %11s  %-12s %5s  %s" instance corner "slack ps" "SLVT share" road cells "start register -> end register"]
     set road_count ""
     foreach tile $tiles {
         set roads {}
@@ -163,12 +163,15 @@ proc run {} {
         set slack [get_property $path slack]
         set share [slvt_share $path]
         set count [dict size [path_cells $path]]
-        out [format "%-10s %-6s %10s %9.1f %%  g_road\[%s\]  %d" $tile $corner [to_ps $slack] $share $end_road $count]
+        set start [get_full_name [[get_property $path startpoint] instance]]
+        set end [get_full_name [[get_property $path endpoint] instance]]
+        out [format "%-10s %-6s %10s %9.1f %%  %-12s %5d  %s -> %s" $tile $corner [to_ps $slack] $share \
+                 "g_road\[$end_road\]" $count $start $end]
         progress "$tile loop [to_ps $slack] ps"
         if {$slack < 0} { fail "$tile road loop slack [to_ps $slack] ps" }
     }
     out ""
-    out "Roads per tile: $road_count"
+    out "Road registers per tile: $road_count (the roads and a guard road at each end)"
     progress "road loops done"
 
     # ------------------------------------------------------------------------
