@@ -292,32 +292,70 @@ place_edge_pin core_rst_n $vertical_pin_layer notch_north [expr {$inner_x + $cor
 # The floorplan blocks the notch on every layer, and the router reads each
 # hit pin that abuts it as a short and an end-of-line fault. The blockage
 # counts as wide metal, which needs 72 nm of spacing on M4 and M5, so on the
-# two pin layers it starts two track pitches away from the notch's inner
-# edges. That gap is narrower than a wire with its spacing on both sides, so
-# nothing can be routed in it.
-proc open_notch_edge {layer_name edge} {
+# two pin layers it gets a pocket in front of each pin, two track pitches
+# deep and 72 nm wider than the pin on each side. Elsewhere it still starts
+# at the notch's edge, which keeps every other wire clear of the edge. A
+# pocket is narrower than a wire with its spacing on both sides, so nothing
+# but the pin's own metal fits in it.
+proc open_notch_pockets {layer_name edge} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set gap [expr {2 * [$layer getPitch]}]
+    set depth [expr {2 * [$layer getPitch]}]
+    set clearance [ord::microns_to_dbu 0.072]
     set inner [ord::microns_to_dbu $::inner_x]
     set notch_top [ord::microns_to_dbu $::notch_height]
-    set changed 0
+
+    set found {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box getTechLayer] ne $layer || [$box xMin] != $inner || [$box yMax] != $notch_top} continue
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-        odb::dbObstruction_destroy $obstruction
-        switch $edge {
-            notch_west  { set x1 [expr {$x1 + $gap}] }
-            notch_north { set y2 [expr {$y2 - $gap}] }
-        }
-        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-        incr changed
+        if {[$box getTechLayer] eq $layer && [$box xMin] == $inner && [$box yMax] == $notch_top} { lappend found $obstruction }
     }
-    if {$changed != 1} { error "expected one notch obstruction on $layer_name, found $changed" }
+    if {[llength $found] != 1} { error "expected one notch obstruction on $layer_name, found [llength $found]" }
+    set box [[lindex $found 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    odb::dbObstruction_destroy [lindex $found 0]
+
+    # Pin spans along the edge, widened by the clearance
+    set spans {}
+    foreach port [$block getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[$shape getTechLayer] ne $layer} continue
+                if {$edge eq "notch_west" && [$shape xMax] == $inner} {
+                    lappend spans [list [expr {[$shape yMin] - $clearance}] [expr {[$shape yMax] + $clearance}]]
+                }
+                if {$edge eq "notch_north" && [$shape yMin] == $notch_top} {
+                    lappend spans [list [expr {[$shape xMin] - $clearance}] [expr {[$shape xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    if {![llength $spans]} { error "no pin on $layer_name along the notch's $edge edge" }
+
+    # The body behind the pockets, then the strip along the edge between them
+    if {$edge eq "notch_west"} {
+        odb::dbObstruction_create $block $layer [expr {$x1 + $depth}] $y1 $x2 $y2
+        set from $y1
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {$low > $from} { odb::dbObstruction_create $block $layer $x1 $from [expr {$x1 + $depth}] $low }
+            set from [expr {max($from, $high)}]
+        }
+        if {$from < $y2} { odb::dbObstruction_create $block $layer $x1 $from [expr {$x1 + $depth}] $y2 }
+    } else {
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 [expr {$y2 - $depth}]
+        set from $x1
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {$low > $from} { odb::dbObstruction_create $block $layer $from [expr {$y2 - $depth}] $low $y2 }
+            set from [expr {max($from, $high)}]
+        }
+        if {$from < $x2} { odb::dbObstruction_create $block $layer $from [expr {$y2 - $depth}] $x2 $y2 }
+    }
+    return [llength $spans]
 }
-open_notch_edge $horizontal_pin_layer notch_west
-open_notch_edge $vertical_pin_layer notch_north
+puts "notch pockets: [open_notch_pockets $horizontal_pin_layer notch_west] on $horizontal_pin_layer, \
+[open_notch_pockets $vertical_pin_layer notch_north] on $vertical_pin_layer"
 
 # Control port on the north edge above the strip's north end.
 set axi [port_names s_axi_*]

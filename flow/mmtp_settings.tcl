@@ -142,8 +142,10 @@ set control_delay_most    40
 # ----------------------------------------------------------------------------
 # Repair after the trees
 # ----------------------------------------------------------------------------
+# Sign-off read hold at FF up to 1 ps under the flow's own figure, on the
+# scan paths between neighbouring flops, so the repairs keep 11 ps in hand.
 set tree_setup_margin 10
-set hold_margin       8
+set hold_margin       11
 
 # ----------------------------------------------------------------------------
 # Routing
