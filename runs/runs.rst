@@ -16,9 +16,11 @@ figures are given from the first routed stage on. Area is the placed cell
 area without taps and fill. Sign-off rows give sign-off's own figures on
 the routed layout (extracted parasitics, setup at SS, hold at FF, cells
 without fill, decap or tap cells), and DRC is its count of judged markers.
-Run A7 was a power and IR run alone on an intermediate grid, b uilt from
+Run A7 was a power and IR run alone on an intermediate grid, built from
 the work tree after commit d34f13f with the grid changes of ba35419 but M7
-straps still on a 21.6 um pitch; no commit holds that grid.
+straps still on a 21.6 um pitch; no commit holds that grid. In run A9 the
+DRC column gives the 17 markers of sign-off's routing check (rt), its only
+failed check.
 
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 Run     Level   Commit    Stage        WNS ps    TNS ps    Hold   Overflow  DRC     Cells      Area um2
@@ -34,6 +36,9 @@ T3      tile    3845518   sign-off     +28.6     0         +11.8  0         0   
 A6      top     3845518   sign-off     +16.3     0         +9.6   0         19,158  38,207     5,404.0
 A7      top     (trial)   IR only      --        --        --     --        --      --         --
 A8      top     ba35419   sign-off     +24.5     0         +9.6   0         0       38,516     5,487.5
+T4      tile    718e453   sign-off     +47.2     0         +13.9  0         0       20,081     3,068.8
+A9      top     718e453   sign-off     +23.8     0         +7.8   0         17 rt   37,863     5,470.9
+A10     top     5d747a4   sign-off     +25.5     0         +10.3  0         0       37,341     5,411.2
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -48,5 +53,8 @@ first_placement.rst               T1, A1
 plane_relay.rst                   A2
 sizing.rst                        T2, A3, A4, A5
 routed_signoff.rst                T3, A6, A7, A8
+closure.rst                       T4, A9, A10
+road_loop.rst                     road-loop record (generated)
+latency.rst                       latency record (generated)
 ================================  ==============================================
 
