@@ -190,9 +190,14 @@ The cases of the control port, the resets and scan are listed below.
        registered core reset is asserted. Tables are undefined after scan
        and must be written again.
      - 6
-     - Open: the scan shift check shifts a pattern through every chain of
-       the routed netlists, but the all-ones shift followed by a functional
-       edge is not simulated yet
+     - ``scan-sim-top`` (tables preloaded, all-ones shift with both
+       resets held, functional edges in reset, reload and read-back of all
+       1,280 entries over AXI4-Lite) and ``+test=tables`` (scan with and
+       without resets, reset, reload and read-back). The netlist run found
+       that the first edge after shift can still enable an SRAM, because
+       the registered reset is in a chain. The tables survived there only
+       because the fit's read blocked the write, so the specification now
+       states the limit and keeps the reload rule
 
 4 Physical design
 =================
@@ -298,40 +303,52 @@ Port budget, clock        sign-off checks of the port budgets and the clock
 checks                    insertion on the routed top
 IR-drop check             sign-off static drop of the top with every tile's
                           power, fed at the bumps
-Scan shift simulation     a pattern through every chain of both routed
-                          netlists (``make checks``); the all-ones shift,
-                          resets, table reload and read-back of R10 are not
-                          simulated yet
+Scan shift simulation     zeros, ones, an alternating and a random pattern
+                          through every chain of both routed netlists, then
+                          at the top the R10 sequence with the tables
+                          (``make checks``)
+Probe runs                every bench run with the checks on the gated
+                          clocks and the SRAM chip enables (``make probes``)
 ========================  =====================================================
 
 6 Mutant survivors
 ==================
 
 Sign-off draws mutants from the RTL and runs the testbench on each. The
-survivors of the last whole runs (T3 at the tile, A8 at the top) are listed
-below, each with the reason no run catches it. None is caught by any
-present run, so each stays a listed weakness.
+survivors of the last runs (the tile's and the top's mutant runs on the
+final bench) are listed below, each with the reason no port or register
+that the bench reads shows it. The same five survived the earlier whole
+runs T3 and A8. The bench checks the gated clocks and the SRAM chip enables
+only when it is built with ``MMTP_PROBES``, because sign-off's design check
+refuses references into the design, so sign-off's own mutant runs do not
+see those checks. ``make probes`` runs every bench run with them, and they
+were seen to catch 3, 90, 95 and 110 on mutated copies of the RTL. Each
+survivor stays a listed weakness of sign-off's mutant score.
 
 ========  =======  ==============================================================
-Run       Mutant   Change and reason
+Level     Mutant   Change and reason
 ========  =======  ==============================================================
-T3        18       ``offset_above[7]`` of the first stereo lane's decode stuck
-                   at 0. The offset lies in -10 to 10 (specification, section
-                   2.1), so the corrected offset o + 21 lies in 11 to 31 and
-                   bit 7 of the 8-bit sum field is never 1 for a hit that
-                   reaches the tile. Only a tile input outside the mapper's
-                   range would show it.
-T3        110      the rank stage counter's reset stuck inactive. The counter
-                   is a shift register of ``close``, which is low while the
-                   core reset is held, and the specification's minimum reset
-                   of 16 cycles flushes its six stages.
-A8        3        a road clock gate's test enable stuck at 0. It shows only
-                   while ``scan_en`` is 1, which the functional bench never
-                   drives; the scan shift check does drive it, on the
-                   netlist and not on mutants.
-A8        90, 95   a road clock gate's enable stuck at 1. Without a hit in the
+tile      18       ``offset_above[7]`` of the first stereo lane's decode stuck
+                   at 0. The mapper delivers offsets of -10 to 10 only
+                   (specification, section 2.1), also with the plane registers
+                   at the ends of their ranges, which ``+test=tables`` sets.
+                   The corrected offset o + 21 then lies in 11 to 31, so bit 7
+                   of the 8-bit field is never 1. No legal input shows it, and
+                   no probe covers it.
+tile      110      the rank stage counter's reset stuck inactive. A close
+                   already in the counter shifts on for up to six cycles, but
+                   the candidate's valid bit stays low in reset, the minimum
+                   reset of 16 cycles empties the counter, and each crossing
+                   reloads every stage register before it is read. The
+                   probes' stage-clock check catches it.
+top       3        a road clock gate's test enable stuck at 0. It acts only
+                   while ``scan_en`` is 1, and a road without a hit or clear
+                   reloads its own value, so no register changes in the RTL.
+                   The probes catch the missing road clock in the scan part
+                   of ``+test=tables``.
+top       90, 95   a road clock gate's enable stuck at 1. Without a hit in the
                    road's three bins and without a clear, the road's next
                    state equals its present state, so the extra edges reload
-                   the same values: the change costs power but alters no
-                   output.
+                   the same values and change only power. The probes' road
+                   clock check catches them.
 ========  =======  ==============================================================

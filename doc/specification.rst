@@ -413,9 +413,12 @@ The two resets can be asserted and released in any order and at any time.
 The five tables are single-port 256 x 32 SRAMs of the kit,
 ``fakeram7_256x32``, each behind the wrapper ``mmtp_sram_256x32``. Chip
 enable is forced low while ``scan_en`` is high and while the registered core
-reset is asserted, gated after the last register so that no edge in reset or
-scan can write. Table contents are undefined after any scan operation and
-must be written again. Read data goes straight into a register, because
+reset is asserted, gated after the last register so that no edge in shift
+or in a registered reset can write. The registered reset is itself in a
+scan chain, so at the first edge after ``scan_en`` falls it still holds the
+shifted value, and that one edge can enable an SRAM even with the core
+reset held at the port. Table contents are therefore undefined after any
+scan operation and must be written again. Read data goes straight into a register, because
 clock-to-output is 218 ps at the typical-only view plus its 10% derate.
 
 7 Clocks
@@ -491,18 +494,19 @@ West strip      22 um wide                          21.1 um wide
 
 The planned size of the block was therefore about 335,000 placed cells,
 17,900 in each tile, in place of the first estimate of 320,000. The routed
-layouts (runs T3 and A8 of the run table) hold more, because the clock
-trees and the timing and hold repairs add cells after placement, and the
-planned size is corrected to them, counted as sign-off counts placed cells
-(without fill, decap or tap cells).
+layouts hold more, because the clock trees and the timing and hold repairs
+add cells after placement, and the planned size is corrected to them. The
+routed layouts with three scan chains a tile (runs T4 and A10 of the run
+table) are listed below, placed cells without fill, decap or tap cells, and
+logic cells as sign-off counts them (buffers and ties aside).
 
 ===========================  ===========================================
 Quantity                     Routed, 25 roads
 ===========================  ===========================================
-Tile                         19,696 placed cells, 16,716 logic cells
-Top own logic                38,516 placed cells, 27,067 logic cells
-Whole block                  353,652 placed cells (16 x 19,696 +
-                             38,516), 294,523 logic cells
+Tile                         20,081 placed cells, 16,893 logic cells
+Top own logic                37,341 placed cells, 27,112 logic cells
+Whole block                  358,637 placed cells (16 x 20,081 +
+                             37,341), 297,400 logic cells
 ===========================  ===========================================
 
 Top utilization is the top's own cells and SRAMs over the hub and west strip
@@ -558,6 +562,12 @@ Tile                         79.92 x 52.92 um (4,229 um2), core
                              77.76 x 50.76 um
 ===========================  ===========================================
 
+The tile's floorplan holds its core at this outline (1,440 sites by 188
+rows) and stops if a netlist no longer fits it. The netlist with three scan
+chains (section 10) fills it to 70.1% at the floorplan, where the two-chain
+netlist had filled 70.0%. Sized from the netlist alone, the core would have
+grown by four sites, past the outline at freeze.
+
 9 Layers and power
 ==================
 
@@ -597,3 +607,8 @@ keeps the port copy of the core reset and its documented timing (section
 5.2). From the freeze on, an RTL change needs a reason from a report, a
 review case or a failing test, named in its commit message. The outline at
 freeze is given in section 8.3.
+
+One change has been made since the freeze, at commit 83f9409: each tile has
+three scan chains in place of two (``TILE_CHAINS``), because the floorplan
+check's chain report of run T3 gave two chains of 1,598 flip-flops against
+the 1,500 planned. The change adds scan ports and alters no function.
