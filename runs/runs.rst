@@ -20,7 +20,8 @@ Run A7 was a power and IR run alone on an intermediate grid, built from
 the work tree after commit d34f13f with the grid changes of ba35419 but M7
 straps still on a 21.6 um pitch; no commit holds that grid. In run A9 the
 DRC column gives the 17 markers of sign-off's routing check (rt), its only
-failed check.
+failed check. Release rows are sign-off's whole runs with the release bars
+inside ``make signoff RELEASE=1``.
 
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 Run     Level   Commit    Stage        WNS ps    TNS ps    Hold   Overflow  DRC     Cells      Area um2
@@ -39,6 +40,8 @@ A8      top     ba35419   sign-off     +24.5     0         +9.6   0         0   
 T4      tile    718e453   sign-off     +47.2     0         +13.9  0         0       20,081     3,068.8
 A9      top     718e453   sign-off     +23.8     0         +7.8   0         17 rt   37,863     5,470.9
 A10     top     5d747a4   sign-off     +25.5     0         +10.3  0         0       37,341     5,411.2
+T5      tile    a7bd891   release      +47.2     0         +13.9  0         0       20,081     3,068.8
+A11     top     a7bd891   release      +25.5     0         +10.3  0         0       37,341     5,411.2
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -54,6 +57,7 @@ plane_relay.rst                   A2
 sizing.rst                        T2, A3, A4, A5
 routed_signoff.rst                T3, A6, A7, A8
 closure.rst                       T4, A9, A10
+release.rst                       T5, A11, DRC coverage
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 ================================  ==============================================

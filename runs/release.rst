@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. release.rst : release run of make signoff and DRC coverage
+.. ===========================================================================
+
+===============================================
+Runs T5 and A11: Release 1.0 and DRC Coverage
+===============================================
+
+1 Release run
+=============
+
+``make signoff RELEASE=1`` ran on a clean clone of commit a7bd891, on eight
+threads, from 00:55 to 01:46 UTC (51 minutes, with three DRC runs of the
+tile beside it). It rebuilt both levels to GDS, and their DEFs were
+bit-identical to those of runs T4 and A10. Sign-off's whole runs with the
+release bars, T5 at the tile and A11 at the top, both gave SIGNOFF PASS,
+and their record checks matched the figures of ``runs/signoff.csv``. The
+step summary is in ``runs/signoff/make_signoff_release.txt`` and the
+consoles in ``runs/signoff/mmtp_tile_T5.txt`` and ``mmtp_A11.txt``.
+
+The steps and their times are listed below.
+
+==========================================  =======  ========
+Step                                        Verdict  Time
+==========================================  =======  ========
+flow of both levels to GDS                  PASS     358 s
+placement targets of both levels            PASS     9 s
+routed targets of both levels               PASS     72 s
+sign-off of mmtp_tile (T5)                  PASS     650 s
+sign-off of mmtp (A11)                      PASS     1,270 s
+flat timing and road-loop report            PASS     624 s
+flat timing verdicts                        PASS     0 s
+scan shift of mmtp_tile                     PASS     1 s
+scan shift of mmtp                          PASS     2 s
+four-state reset                            PASS     1 s
+clock and enable probes                     PASS     20 s
+equivalence of mmtp_tile                    PASS     9 s
+equivalence of mmtp                         PASS     19 s
+latency report                              PASS     9 s
+hand-off views of both levels               PASS     22 s
+==========================================  =======  ========
+
+The road-loop record (``road_loop.rst``) gives the same worst loop in all
+16 instances, +51.7 ps at SS and +352.1 ps at FF. Each loop starts and ends
+inside one copy of the same routed tile, timed with that tile's own
+parasitics, so the top's clock arrival at a tile's pin moves launch and
+capture alike and the instances cannot differ. The latency record
+(``latency.rst``) gives 35 cycles at worst, against 40, and 8.000 hits per
+cycle in the sustained run. It reads the work tree as modified only because
+the road-loop record had just been written into it.
+
+2 DRC coverage
+==============
+
+Sign-off's DRC checks a drawn sample of 10 um windows, 36 of the tile's 48
+and 235 of the top's 1,175 in each run. On the release layouts, its drc
+check was run alone with four further seeds at each level, each with its
+own output folder. The runs are listed below. The stock markers are those
+of rules that stock blocks break too, which sign-off does not judge.
+
+=======  =======  ==============  ==============  ==============
+Level    Seed     Windows         Judged markers  Stock markers
+=======  =======  ==============  ==============  ==============
+tile     default  36 of 48        0               13,103
+tile     2        36 of 48        0               13,302
+tile     3        36 of 48        0               12,887
+tile     4        36 of 48        0               12,959
+tile     5        36 of 48        0               13,170
+top      default  235 of 1,175    0               171,423
+top      2        235 of 1,175    0               175,570
+top      3        235 of 1,175    0               166,392
+top      4        235 of 1,175    0               171,484
+top      5        235 of 1,175    0               172,813
+=======  =======  ==============  ==============  ==============
+
+The default draw is that of the whole runs, made without a seed. The
+seeded runs of the top took about 42 minutes each, four side by side with
+three cores each. Sign-off does not report which windows it drew, so the
+share of the die that the five draws cover together was not computed.
