@@ -330,7 +330,7 @@ The items below were not checked, or only in part.
 
 * Sign-off's DRC runs on a sample of 10 um windows: 36 of the tile's 48 and
   235 of the top's 1,175 in each run. Four further draws of each are
-  recorded in the DRC coverage record of ``runs/``.
+  recorded in ``runs/release.rst``.
 * The SRAM has a typical-only timing view and no layout. Timing of paths
   that touch it, its power and the IR drop that follows are estimates.
 * Flat timing reads each tile's SPEF for the tile's part of a boundary net
