@@ -75,6 +75,12 @@ if {$view eq "lef"} {
     read_sdc $sdc_func
     rename set_driving_cell {}
     rename kept_set_driving_cell set_driving_cell
+
+    # One view serves both modes, so scan_en stays free and the scan ports
+    # keep their arcs. The chip's constraints set both again.
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_ports scan_out*]
     set_wire_values
     read_spef $spef
     write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
@@ -99,11 +105,10 @@ if {$view eq "lef"} {
     file delete $written.raw
 
     # A port delay with a reference pin counts from that pin's clock
-    # arrival, which is late for input -max and output -min and early for
-    # the other two. The arrival is folded into the delay, so the file needs
-    # neither the pin nor the helper that chose it. Output delays then lose
-    # the clock reconvergence credit between the pin and the launching
-    # register, which leaves them slightly pessimistic.
+    # arrival, which the timer takes late for -max and early for -min, on
+    # inputs and outputs alike, with no reconvergence credit. The arrival is
+    # folded into the delay the same way, so the file needs neither the pin
+    # nor the helper that chose it and gives the port slacks of sign-off.
     set arrivals {}
     set lines [list "# $design, $mode mode at $corner, with the clock arrival at each reference pin folded into the port delays"]
     foreach line [split [string trimright $text \n] \n] {
@@ -129,7 +134,7 @@ if {$view eq "lef"} {
         if {$direction eq "input"} {
             set delay [expr {$delay + ($is_max ? $late : $early)}]
         } else {
-            set delay [expr {$delay - ($is_max ? $early : $late)}]
+            set delay [expr {$delay - ($is_max ? $late : $early)}]
         }
         lappend lines [format "%s %.4f %s%s" $command $delay $head $tail]
     }

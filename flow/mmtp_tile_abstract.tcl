@@ -22,6 +22,13 @@ if {$view eq "lef"} {
     set port_drivers 0
     set clock_tree_built 1
     read_sdc $sdc_func
+
+    # One view serves both modes, so scan_en stays free and the scan ports
+    # keep their arcs. The top's constraints set both again.
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports scan_in*]
+    unset_path_exceptions -to [get_ports scan_out*]
+
     set_wire_values
     read_spef $build_dir/final/$design.spef
     write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
