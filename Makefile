@@ -299,6 +299,7 @@ signoff:
 	$(call signoff_step,equivalence of mmtp,equiv-top)
 	$(call signoff_step,latency report,latency-report)
 	$(call signoff_step,hand-off views of both levels,handoff)
+	$(call signoff_step,view accuracy against flat timing,view-accuracy)
 	@date -u '+ended   %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -310,6 +311,7 @@ signoff:
 include tools/sim.mk tools/equiv.mk
 
 CHECKS        := build/checks
+HANDOFF       := build/handoff
 CHECK_THREADS := 4
 
 .PHONY: checks flat-timing flat-timing-SS flat-timing-FF scan-sim scan-sim-tile scan-sim-top
@@ -345,23 +347,26 @@ $(TOP_NETLIST) $(CHECKS)/netlist/mmtp_functional.v $(CHECKS)/netlist/mmtp_estima
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
-# A routed SPEF is taken where the level has one, named by corner or not.
-routed_spef = $(firstword $(wildcard build/$(1)/final/$(1)_$(2).spef build/$(1)/final/$(1).spef))
-level_spef  = $(or $(call routed_spef,$(1),$(2)),$(CHECKS)/netlist/$(1)_estimated.spef)
-spef_kind   = $(if $(call routed_spef,$(1),$(2)),extracted,estimated from placement)
+# Flat timing takes the routed layouts of both levels. Their SPEF files are
+# joined into one, in which each net through a tile pin is one network, and
+# the top's hand-off SDC of the corner gives the port budgets against the
+# reference register of the top's sign-off.
+FLAT_SPEF  := $(CHECKS)/flat_spef/mmtp_flat.spef
+FLAT_PARTS := $(CHECKS)/flat_spef/mmtp_flat_parts.tsv
 
-FLAT_SDC := constraints/mmtp_func.sdc
+$(FLAT_SPEF) $(FLAT_PARTS) &: $(TOP)/final/mmtp.odb $(TILE)/final/mmtp_tile.odb checks/stitch_spef.py
+	$(call logged,$(PYTHON) checks/stitch_spef.py --top $(TOP)/final/mmtp.spef --tile $(TILE)/final/mmtp_tile.spef \
+	    --cell mmtp_tile --out $(FLAT_SPEF) --parts $(FLAT_PARTS),$(CHECKS)/logs/stitch_spef.log)
 
-FLAT_CMD = CORNER=$(1) SDC=$(FLAT_SDC) \
-    TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
-    TOP_SPEF=$(call level_spef,mmtp,$(1)) TILE_SPEF=$(call level_spef,mmtp_tile,$(1)) \
-    PARASITICS="top $(call spef_kind,mmtp,$(1)), tile $(call spef_kind,mmtp_tile,$(1))" \
-    CLOCK_TREE=$(if $(filter final,$(TOP_STAGE)),1,0) REPORT=$(CHECKS)/flat_timing_$(1).txt \
-    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
+flat_sdc = $(HANDOFF)/mmtp/mmtp_func_$(1).sdc
+
+FLAT_CMD = CORNER=$(1) SDC=$(call flat_sdc,$(1)) \
+    TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) FLAT_SPEF=$(FLAT_SPEF) FLAT_PARTS=$(FLAT_PARTS) \
+    REPORT=$(CHECKS)/flat_timing_$(1).txt sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
 
 flat-timing: flat-timing-SS flat-timing-FF
 
-flat-timing-SS flat-timing-FF: flat-timing-%: $(TILE_NETLIST) $(TOP_NETLIST) $(FLAT_SDC)
+flat-timing-SS flat-timing-FF: flat-timing-%: $(TILE_NETLIST) $(TOP_NETLIST) $(FLAT_SPEF) $(FLAT_PARTS) $(HANDOFF)/mmtp/mmtp_func_%.sdc
 	$(call logged,$(call FLAT_CMD,$*),$(CHECKS)/logs/flat_timing_$*.log)
 	@grep -E "^(PASS|FAIL)" $(CHECKS)/flat_timing_$*.txt
 
@@ -533,7 +538,6 @@ $(BENCH_LOGS)/%.log:
 # the end. The tile's LEF and Liberty are the ones the top was built with.
 # ASAP7 has one set of extraction rules, so each level has one SPEF, which
 # serves every corner.
-HANDOFF       := build/handoff
 HANDOFF_MODES := func shift
 
 .PHONY: handoff view-accuracy
@@ -591,15 +595,15 @@ $(HANDOFF)/mmtp/mmtp_%.lib: $(HANDOFF)/mmtp/inputs.sha256
 # SS and FF. Each part of a corner runs in a session of its own: the flat
 # top in both modes, the top over the tile's views, and the top's own view.
 VIEW_ACCURACY  := $(CHECKS)/view_accuracy
-ACCURACY_PARTS := flat_func flat_shift tiles_func model_func model_shift
+ACCURACY_PARTS := flat_func flat_shift tiles_func tiles_shift model_func model_shift
 
-ACCURACY_CMD = PART=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) OUT=$(4) \
+ACCURACY_CMD = PART=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) FLAT_SPEF=$(FLAT_SPEF) OUT=$(4) \
     sta -no_init -no_splash -threads 1 -exit checks/view_accuracy.tcl
 
 view-accuracy: $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(VIEW_ACCURACY)/$(part)_$(corner).txt))
 	$(call logged,$(call ACCURACY_CMD,table,,,$(VIEW_ACCURACY)/view_accuracy.txt),$(VIEW_ACCURACY)/logs/table.log)
 	@cat $(VIEW_ACCURACY)/view_accuracy.txt
 
-$(VIEW_ACCURACY)/%.txt: $(call handoff_views,mmtp_tile) $(call handoff_views,mmtp) checks/view_accuracy.tcl
+$(VIEW_ACCURACY)/%.txt: $(call handoff_views,mmtp_tile) $(call handoff_views,mmtp) $(FLAT_SPEF) checks/view_accuracy.tcl
 	$(call logged,$(call ACCURACY_CMD,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@),\
 	    $(VIEW_ACCURACY)/logs/$*.log)

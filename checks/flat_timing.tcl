@@ -2,9 +2,8 @@
 # flat_timing.tcl : flat timing of the top with all tiles
 # ============================================================================
 # Runs in sta from the repository root, one corner a session. The Makefile
-# passes CORNER, SDC, TOP_NETLIST, TILE_NETLIST, TOP_SPEF, TILE_SPEF,
-# PARASITICS (how the SPEF files were made), CLOCK_TREE (1 once the tree is
-# built) and REPORT.
+# passes CORNER, SDC, TOP_NETLIST, TILE_NETLIST, FLAT_SPEF, FLAT_PARTS and
+# REPORT.
 
 source flow/platform.tcl
 
@@ -75,7 +74,9 @@ proc run {} {
     link_design mmtp
     progress "linked"
 
-    if {$::env(CLOCK_TREE)} { set ::clock_tree_built 1 }
+    # The top's hand-off SDC holds the port budgets against the clock
+    # arrival of the top's own reference register, as its sign-off times
+    # them. The project's SDC would take the mean over the tiles' registers.
     read_sdc $::env(SDC)
 
     set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == mmtp_tile" *] { get_full_name $cell }]]
@@ -84,12 +85,10 @@ proc run {} {
     # ------------------------------------------------------------------------
     # Parasitics
     # ------------------------------------------------------------------------
-    # A SPEF from another version of the layout names nets and pins that the
-    # netlist lacks, and the reader only warns of them.
-    set text [captured read_spef $::env(TOP_SPEF)]
-    foreach tile $tiles {
-        append text [captured read_spef -path $tile $::env(TILE_SPEF)]
-    }
+    # One flat SPEF holds every boundary net as one network, joined at the
+    # tile pin. A SPEF from another version of the layout names nets and
+    # pins that the netlist lacks, and the reader only warns of them.
+    set text [captured read_spef $::env(FLAT_SPEF)]
     set mismatches [regexp -all -inline -line {^Warning.*$} $text]
     progress "parasitics read"
 
@@ -116,20 +115,62 @@ proc run {} {
         }
     }
 
+    # Every net through a tile pin must carry both parts of its wire: the
+    # annotated capacitance against the sum of the two extracted totals.
+    set boundary {}
+    foreach tile $tiles {
+        foreach pin [get_pins $tile/*] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net]} { dict set boundary [get_full_name [$net highest_connected_net]] 1 }
+        }
+    }
+    set handle [open $::env(FLAT_PARTS)]
+    set header [gets $handle]
+    if {[lindex [split $header \t] 0] ne "net"} { error "no header in $::env(FLAT_PARTS)" }
+    set parts {}
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] < 5 || ([llength $fields] - 2) % 3} { error "unparsed line of $::env(FLAT_PARTS): $line" }
+        set sum [lindex $fields 1]
+        foreach {instance port part} [lrange $fields 2 end] { set sum [expr {$sum + $part}] }
+        dict set parts [lindex $fields 0] [expr {$sum * 1e-12}]
+    }
+    close $handle
+    set cap_faults {}
+    set worst_error 0.0
+    dict for {name expected} $parts {
+        set net [get_nets -quiet $name]
+        if {![llength $net]} {
+            lappend cap_faults "$name: not in the netlist"
+            continue
+        }
+        set annotated [$net wire_capacitance [sta::cmd_scene] max]
+        set error [expr {abs($annotated - $expected) / $expected}]
+        set worst_error [expr {max($worst_error, $error)}]
+        if {$error > 0.01} {
+            lappend cap_faults [format "%s: %.4f fF annotated, %.4f fF in its parts" $name [expr {$annotated * 1e15}] [expr {$expected * 1e15}]]
+        }
+    }
+    foreach name [dict keys $boundary] {
+        if {![dict exists $parts $name]} { lappend cap_faults "$name: crosses a tile pin but has no parts" }
+    }
+    progress "boundary capacitance checked"
+
     out "Flat timing of mmtp at $corner"
     out ""
     out [format "%-28s %s" "constraints" $::env(SDC)]
     out [format "%-28s %s" "top netlist" $::env(TOP_NETLIST)]
     out [format "%-28s %s" "tile netlist" $::env(TILE_NETLIST)]
-    out [format "%-28s %s" "top parasitics" $::env(TOP_SPEF)]
-    out [format "%-28s %s (with -path for each of the 16 instances)" "tile parasitics" $::env(TILE_SPEF)]
-    out [format "%-28s %s" "parasitics from" $::env(PARASITICS)]
-    out [format "%-28s %s" "clocks" [expr {$::env(CLOCK_TREE) ? "propagated" : "ideal"}]]
+    out [format "%-28s %s" "parasitics" "$::env(FLAT_SPEF) (extracted, boundary nets joined)"]
     out [format "%-28s %d" "unmatched SPEF lines" [llength $mismatches]]
     out [format "%-28s %d" "loaded drivers without RC" $missing]
+    out [format "%-28s %d of %d within 1%% (worst %.4f%%)" "boundary net capacitance" \
+             [expr {[dict size $boundary] - [llength $cap_faults]}] [dict size $boundary] [expr {100 * $worst_error}]]
     foreach line [lrange $mismatches 0 4] { out "  $line" }
+    foreach line [lrange $cap_faults 0 4] { out "  $line" }
     if {[llength $mismatches]} { fail "[llength $mismatches] SPEF lines do not match the netlists" }
     if {$missing} { fail "$missing loaded drivers have no parasitics" }
+    if {[llength $cap_faults]} { fail "[llength $cap_faults] boundary nets do not carry both parts of their capacitance" }
 
     # ------------------------------------------------------------------------
     # Road loops
