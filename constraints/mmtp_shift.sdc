@@ -43,6 +43,12 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
+# The tile's view gives its outputs from tables with few loads, which put an
+# output on a long net of the top up to 2.6 ps late against flat timing
+# (0.6% of the arc). One point more of early derate on the tile instances
+# covers that on hold.
+set_timing_derate -early 0.94 -cell_delay [get_cells u_tile_*]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
