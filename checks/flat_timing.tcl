@@ -161,7 +161,10 @@ proc run {} {
     out [format "%-28s %s" "constraints" $::env(SDC)]
     out [format "%-28s %s" "top netlist" $::env(TOP_NETLIST)]
     out [format "%-28s %s" "tile netlist" $::env(TILE_NETLIST)]
-    out [format "%-28s %s" "parasitics" "$::env(FLAT_SPEF) (extracted, boundary nets joined)"]
+    out [format "%-28s %s" "parasitics" $::env(FLAT_SPEF)]
+    out [format "%-28s %s" "parasitics from" "top and tile extracted, boundary nets joined"]
+    set ideal [lsearch -all -inline -not [lmap clock [all_clocks] { $clock is_propagated }] 1]
+    out [format "%-28s %s" "clocks" [expr {[llength $ideal] ? "ideal" : "propagated"}]]
     out [format "%-28s %d" "unmatched SPEF lines" [llength $mismatches]]
     out [format "%-28s %d" "loaded drivers without RC" $missing]
     out [format "%-28s %d of %d within 1%% (worst %.4f%%)" "boundary net capacitance" \
