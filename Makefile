@@ -482,11 +482,14 @@ images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_til
 # Reports
 # ============================================================================
 # Records in runs/, written by the generators in checks/ with the commit and
-# the state of the work tree they were made from.
+# the state of the work tree they were made from. The records themselves are
+# left out of that state, so that one written first does not mark the next.
 .PHONY: reports road-loop-report latency-report
 
+GENERATED_RECORDS := runs/road_loop.rst runs/latency.rst
 REPORT_COMMIT = $(shell git rev-parse --short HEAD)
-REPORT_TREE   = $(if $(shell git diff --quiet HEAD -- || echo changed; git ls-files --others --exclude-standard),modified,clean)
+REPORT_TREE   = $(if $(shell git diff --quiet HEAD -- . $(addprefix ':!',$(GENERATED_RECORDS)) || echo changed; \
+                    git ls-files --others --exclude-standard),modified,clean)
 REPORT_DATE   = $(shell date -u '+%Y-%m-%d %H:%M UTC')
 REPORT_ARGS   = --commit $(REPORT_COMMIT) --tree $(REPORT_TREE) --date '$(REPORT_DATE)'
 
