@@ -28,9 +28,9 @@ ctrl_clk      1467.6 ps    core_clk divided by two
 
 The insertion delays of both clocks are listed below: the mean arrival at
 the block's registers after the edge at its clock pin, midway between early
-and late, from the final layout's clock report (run A10 of the runs record,
-layout of commit 5d747a4), and sign-off's mean over the port registers of
-the same run. The port registers lie within the spread given of the mean;
+and late, from the final layout's clock report (run A13 of the runs record,
+layout of commit 7c842cd), and sign-off's mean over the port registers of
+the same layout (run A12). The port registers lie within the spread given of the mean;
 the limit on the spread is 5% of the period or 30 ps, whichever is larger
 (36.7 ps for core_clk, 73.4 ps for ctrl_clk).
 
@@ -38,17 +38,17 @@ the limit on the spread is 5% of the period or 30 ps, whichever is larger
 Corner             core_clk, registers     core_clk, port          ctrl_clk, registers     ctrl_clk, port
                                            registers (spread)                              registers (spread)
 =================  ======================  ======================  ======================  ======================
-SS 0.63 V 100 C    482.2 ps                485.5 ps (18.9 ps)      477.5 ps                474.8 ps (1.8 ps)
-TT                 337.4 ps                340.7 ps (15.1 ps)      337.5 ps                335.9 ps (2.2 ps)
-FF                 255.0 ps                258.5 ps (13.8 ps)      256.7 ps                255.7 ps (2.4 ps)
+SS 0.63 V 100 C    484.1 ps                487.9 ps (9.0 ps)       483.2 ps                480.9 ps (1.4 ps)
+TT                 339.0 ps                342.8 ps (9.5 ps)       343.4 ps                342.0 ps (2.0 ps)
+FF                 256.3 ps                260.0 ps (11.1 ps)      262.8 ps                262.0 ps (2.3 ps)
 =================  ======================  ======================  ======================  ======================
 
 Each tile adds its own tree of 247.3 ps at SS, 175.9 ps at TT and 134.5 ps
 at FF behind its clock pin (its timing view's clock-tree path). The control
-tree carries a chain of 17 delay cells at its root, 8 BUFx2 RVT and 9 BUFx2
-SLVT, whose mix matches the core tree at both corners. At the register-bus
-registers the control tree arrives 1.0 ps before the core tree at SS and
-1.8 ps before it at FF.
+tree carries a chain of 18 delay cells at its root, 7 BUFx2 RVT and 11
+BUFx2 SLVT, whose mix matches the core tree at both corners. At the
+register-bus registers the control tree arrives 2.0 ps before the core tree
+at SS and 3.6 ps before it at FF.
 
 2 Port timing
 =============
@@ -105,10 +105,10 @@ receivers. The outline is 469.8 x 245.16 um with a notch of 164.16 x
 The notch's inner corner lies at (305.64, 97.74) um. The top's LEF abstract
 blocks every layer over the die only and leaves the notch free.
 
-The pins of the routed top are listed below, from its DEF (run A10). The
-table was written by ``checks/pin_table.py``. Positions are the pin
-centres along their edge, and each pin is a 24 nm wide shape 96 nm deep
-into the block.
+The pins of the routed top are listed below, from its DEF (run A13, whose
+pins are those of run A10). The table was written by
+``checks/pin_table.py``. Positions are the pin centres along their edge,
+and each pin is a 24 nm wide shape 96 nm deep into the block.
 
 =================  ======  ===========  =====  ====================
 Pins               Dir.    Edge         Layer  Position (um)
@@ -196,20 +196,20 @@ rail is shared as 1% inside a tile and 2% for the top's grid, because the
 drops add. Each SRAM is taken at 2.0 mW.
 
 The figures of the sustained workload (``+test=workload``, at TT and
-0.70 V) from sign-off's runs T4 and A10 are listed below. Each rail carries
+0.70 V) from sign-off's runs T6 and A13 are listed below. Each rail carries
 the block's whole current, which flows in at VDD and out at VSS.
 
 ===========================  ============================================
 Figure                       Value
 ===========================  ============================================
-Block power                  132.0 mW, 189 mA in each rail
+Block power                  132.2 mW, 189 mA in each rail
 Tile power                   4.63 mW each (74.1 mW for the 16 tiles)
 SRAMs                        2.0 mW each, an estimate
-Static drop, top grid        VDD 1.63% (11.4 mV), VSS 1.76% (12.3 mV),
+Static drop, top grid        VDD 1.56% (10.9 mV), VSS 1.61% (11.3 mV),
                              against a share of 2%
 Static drop, tile            VDD 0.27% (1.9 mV), VSS 0.33% (2.3 mV),
                              against a share of 1%
-Worst sum of both levels     2.09% (VSS), against 3%
+Worst sum of both levels     1.94% (VSS), against 3%
 ===========================  ============================================
 
 7 Scan
@@ -259,9 +259,9 @@ GDS               the routed level; the top holds the tile's layout,
 LEF               abstract with size, pins with their layers, supply
                   pins and obstructions by layer; the top's leaves the
                   notch free
-Liberty           timing model at SS, TT and FF, each written in a
-                  session of its own from constraints without driving
-                  cells
+Liberty           timing model of both modes at SS, TT and FF, each
+                  written in a session of its own from constraints
+                  without driving cells, with ``scan_en`` left free
 Netlist           routed netlist without physical cells, and a second one
                   with every cell and its supply connections
 SPEF              the level's parasitics; the kit has one set of
@@ -278,50 +278,72 @@ of the DEF, and each SDC reads no other file. It was seen to fail on a
 removed pin, a pin of the wrong direction, a cut Liberty, a wrong LEF
 size, an empty SPEF and an SDC that reads another file.
 
-The stand-alone SDCs time output ports a little pessimistically, because a
-number cannot carry the clock reconvergence credit between the reference
-register and the launching one (up to 10.9 ps at the tile and 63.9 ps at
-the top, on hold). The views carry no derate, so the chip's constraints
-must derate them as any cell.
+The stand-alone SDCs hold the reference register's clock arrival as the
+timer applies a reference pin, late for ``-max`` and early for ``-min``.
+Over the tile's views the top's port slacks under them equal those under
+the project's SDC within 1.0 ps. The views carry no derate, so the chip's
+constraints must derate them as any cell. The top's constraints give the
+tile instances an early derate of 0.94 in place of 0.95 (section 8.1), and
+the top's view was written with it.
 
 8.1 View accuracy
 -----------------
 
-``make view-accuracy`` compares the top's Liberty at SS and FF with flat
-timing of the routed top for each port group, and the tile's Liberty with
-the tile boundary paths of the same flat timing. The worst slacks of the
-final layout are listed below, the view's figure less the flat one in ps.
-A positive difference means the view is optimistic.
+``make view-accuracy`` times the routed top flat, with both netlists and
+one SPEF in which every net through a tile pin is a single network, and
+compares it with the top's Liberty and with the top over the tile's
+Liberty. Every part is timed under the top's stand-alone SDC of its mode
+and corner, so the port budgets and their reference arrival are the same
+in all three. The worst slacks of the final layout are listed below, the
+view's figure less the flat one in ps. A positive difference means the view
+is optimistic. The limits are 2 ps of optimism in any group, instance,
+check, mode and corner, and 10 ps of pessimism.
 
 ====================  ======  ==========  ==========  ==========  ==========
 Group                 Check   SS view     SS diff     FF view     FF diff
 ====================  ======  ==========  ==========  ==========  ==========
-hit lanes, strobe     setup   112.7       +18.4       267.5       +14.6
-hit lanes, strobe     hold    75.4        -15.5       26.9        -12.5
-segment output        setup   65.2        -83.9       185.3       -48.6
-segment output        hold    59.1        -50.1       33.7        -21.2
-AXI4-Lite             setup   200.8       -0.5        456.0       -0.4
-AXI4-Lite             hold    40.4        -12.0       12.8        -4.3
-resets                setup   145.3       +18.4       286.2       +14.5
-resets                hold    88.9        -15.6       31.7        -12.3
-scan (shift mode)     setup   5,906.9     -104.2      6,427.2     -77.7
-scan (shift mode)     hold    102.7       -15.6       46.8        +13.0
-tile inputs           setup   71.8        -31.7       370.2       -14.7
-tile inputs           hold    116.6       +0.3        44.9        +0.3
-tile outputs          setup   74.0        -32.5       337.8       -22.6
-tile outputs          hold    105.2       +51.4       54.1        +29.4
+hit lanes, strobe     setup   114.7       -0.2        270.9       -0.2
+hit lanes, strobe     hold    53.0        +0.3        23.8        -0.2
+segment output        setup   95.6        -0.3        201.9       -0.2
+segment output        hold    147.4       -0.3        73.7        -0.1
+AXI4-Lite inputs      setup   188.4       -0.9        452.0       -0.6
+AXI4-Lite inputs      hold    37.8        -12.0       12.4        -2.9
+AXI4-Lite outputs     setup   352.9       -0.2        544.5       -0.4
+AXI4-Lite outputs     hold    156.4       -0.2        72.0        -0.1
+resets                setup   140.6       -0.4        280.4       -0.3
+resets                hold    95.9        +0.3        38.5        0.0
+scan inputs           setup   6,021.2     -0.8        6,508.3     -1.4
+scan inputs           hold    89.2        0.0         28.5        +0.1
+scan outputs          setup   5,994.8     -1.6        6,467.6     -1.0
+scan outputs          hold    164.2       -0.1        76.7        +0.2
+tile inputs           setup   93.1        0.0         353.9       0.0
+tile inputs           hold    124.9       -0.1        49.5        0.0
+tile outputs          setup   86.2        -0.6        340.4       -0.1
+tile outputs          hold    92.9        -3.6        49.0        -1.6
+tile scan inputs      setup   6,022.0     0.0         6,509.7     0.0
+tile scan inputs      hold    89.2        0.0         28.4        0.0
+tile scan outputs     setup   5,995.4     -1.0        6,468.0     -0.6
+tile scan outputs     hold    225.2       -4.3        108.7       -2.2
 ====================  ======  ==========  ==========  ==========  ==========
 
-The top's view is optimistic on setup of the hit lanes and the core reset,
-by 18.4 ps at SS and 14.6 ps at FF, and on scan hold at FF by 13.0 ps. The
-cause was not analysed, so the chip should keep that much of those
-budgets in hand. The worst slack over all instances agrees within 0.3 ps
-on tile input hold, but instance by instance the tile views are optimistic
-on input hold by up to 39.3 ps (``u_tile_10``) and on output hold by up to
-88.2 ps (``u_tile_8``). On the output side the flat figure is itself low,
-because flat timing gives the driver only the tile's part of its net
-(section 9). The figures come from ``make view-accuracy`` on the
-layouts of runs T4 and A10.
+The tile rows give the worst slack over the 16 instances. Instance by
+instance, the tile's view is at most 0.2 ps optimistic (setup at the
+inputs of ``u_tile_0`` and ``u_tile_7`` at SS). Without the extra early
+derate on the tile instances, its outputs were up to 2.6 ps optimistic on
+hold, on ``scan_out[1]`` of ``u_tile_10`` at SS. That pin drives 22.9 fF of
+the top's wire, and the view gives its driver from a table with load points
+at 5.76 and 23.04 fF only, which puts the output 3.5 ps late. The derate of
+0.94 takes 1% of the clock-to-output arc off on hold, which is 4.3 ps at
+SS, and the outputs are now 2.2 ps pessimistic at worst.
+
+The AXI4-Lite inputs are 12.0 ps pessimistic on hold at SS. The view is
+written by the layout tool's timer, which takes the fastest of the
+``AO32x1`` cell's conditional arcs (26.4 ps from ``A2`` falling) where the
+sign-off timer takes 41.5 ps, and an ideal slew at the port. On
+``s_axi_wdata[2]`` the view's hold is 15.5 ps above flat timing. The chip
+may take the flat figure, 49.8 ps, for these inputs at SS. No other group is
+pessimistic by more than 4.3 ps. The figures come from ``make
+view-accuracy`` on the layouts of runs T5 and A12.
 
 9 What was not checked
 ======================
@@ -333,9 +355,7 @@ The items below were not checked, or only in part.
   recorded in ``runs/release.rst``.
 * The SRAM has a typical-only timing view and no layout. Timing of paths
   that touch it, its power and the IR drop that follows are estimates.
-* Flat timing reads each tile's SPEF for the tile's part of a boundary net
-  only, so the driver of a tile output sees less load than it drives. The
-  tile-boundary figures of flat timing are optimistic for setup and
-  pessimistic for hold by that part.
+* The views are judged against flat timing in the sign-off timer, which is
+  itself a model of the layout. Crosstalk is timed by neither.
 * Sign-off's power comes from a run without cell delays, so glitch power is
   left out.

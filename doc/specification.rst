@@ -496,17 +496,17 @@ The planned size of the block was therefore about 335,000 placed cells,
 17,900 in each tile, in place of the first estimate of 320,000. The routed
 layouts hold more, because the clock trees and the timing and hold repairs
 add cells after placement, and the planned size is corrected to them. The
-routed layouts with three scan chains a tile (runs T4 and A10 of the run
-table) are listed below, placed cells without fill, decap or tap cells, and
+routed layouts of release 1.1 (runs T6 and A13 of the run table) are
+listed below, placed cells without fill, decap or tap cells, and
 logic cells as sign-off counts them (buffers and ties aside).
 
 ===========================  ===========================================
 Quantity                     Routed, 25 roads
 ===========================  ===========================================
 Tile                         20,081 placed cells, 16,893 logic cells
-Top own logic                37,341 placed cells, 27,112 logic cells
-Whole block                  358,637 placed cells (16 x 20,081 +
-                             37,341), 297,400 logic cells
+Top own logic                37,448 placed cells, 27,112 logic cells
+Whole block                  358,744 placed cells (16 x 20,081 +
+                             37,448), 297,400 logic cells
 ===========================  ===========================================
 
 Top utilization is the top's own cells and SRAMs over the hub and west strip

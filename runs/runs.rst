@@ -21,7 +21,11 @@ the work tree after commit d34f13f with the grid changes of ba35419 but M7
 straps still on a 21.6 um pitch; no commit holds that grid. In run A9 the
 DRC column gives the 17 markers of sign-off's routing check (rt), its only
 failed check. Release rows are sign-off's whole runs with the release bars
-inside ``make signoff RELEASE=1``.
+inside ``make signoff RELEASE=1``. Run A12 failed two checks only: its
+levels check found the tile's GDS rewritten since the tile's last run, and
+its record check found 112 excepted endpoints against 64 (the tiles' scan
+inputs, new in the views) and the power without the tiles. T6 and A13 are
+whole runs with ``--record`` on the same layouts.
 
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 Run     Level   Commit    Stage        WNS ps    TNS ps    Hold   Overflow  DRC     Cells      Area um2
@@ -42,6 +46,9 @@ A9      top     718e453   sign-off     +23.8     0         +7.8   0         17 r
 A10     top     5d747a4   sign-off     +25.5     0         +10.3  0         0       37,341     5,411.2
 T5      tile    a7bd891   release      +47.2     0         +13.9  0         0       20,081     3,068.8
 A11     top     a7bd891   release      +25.5     0         +10.3  0         0       37,341     5,411.2
+A12     top     7c842cd   sign-off     +24.0     0         +11.3  0         0       37,448     5,421.6
+T6      tile    7c842cd   sign-off     +47.2     0         +13.9  0         0       20,081     3,068.8
+A13     top     7c842cd   sign-off     +24.0     0         +11.3  0         0       37,448     5,421.6
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -57,7 +64,8 @@ plane_relay.rst                   A2
 sizing.rst                        T2, A3, A4, A5
 routed_signoff.rst                T3, A6, A7, A8
 closure.rst                       T4, A9, A10
-release.rst                       T5, A11, DRC coverage
+release.rst                       T5, A11, DRC coverage, release 1.1 run
+boundary_timing.rst               A12, T6, A13, view accuracy
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 ================================  ==============================================

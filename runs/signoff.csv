@@ -3,18 +3,18 @@ mmtp,bench_hits_per_cycle,8
 mmtp,bench_latency_cycles,35
 mmtp,bench_traffic_end_ns,5333.6
 mmtp,bench_traffic_start_ns,3337.1
-mmtp,cell_area_um2,5411.16
+mmtp,cell_area_um2,5421.6
 mmtp,core_area_um2,113637
 mmtp,die_area_um2,115176
-mmtp,excepted_endpoints,64
+mmtp,excepted_endpoints,112
 mmtp,exceptions,4
-mmtp,hold_slack_ns,0.010256
+mmtp,hold_slack_ns,0.011254
 mmtp,period_ns,0.7338
-mmtp,power_mw,131.984
-mmtp,setup_slack_ns,0.02551
+mmtp,power_mw,132.168
+mmtp,setup_slack_ns,0.02401
 mmtp,synth_cells,27124
-mmtp,timed_endpoints,29107
-mmtp,wire_length_um,810886
+mmtp,timed_endpoints,29155
+mmtp,wire_length_um,810517
 mmtp_tile,bench_hits_per_cycle,8
 mmtp_tile,bench_latency_cycles,35
 mmtp_tile,bench_traffic_end_ns,5333.6
