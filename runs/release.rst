@@ -1,13 +1,60 @@
 .. ===========================================================================
-.. release.rst : release run of make signoff and DRC coverage
+.. release.rst : release runs of make signoff and DRC coverage
 .. ===========================================================================
 
-===============================================
-Runs T5 and A11: Release 1.0 and DRC Coverage
-===============================================
+=============================================================
+Runs T5, A11, T7 and A14: Releases 1.0 and 1.1, DRC Coverage
+=============================================================
 
-1 Release run
-=============
+1 Release 1.1 run
+=================
+
+``make signoff RELEASE=1`` ran on a clean clone of commit 3beadd0, on eight
+threads, from 06:43 to 07:54 UTC (71 minutes). It rebuilt both levels to
+GDS, and their DEFs and the top's SPEF were bit-identical to those of runs
+T6 and A13 in the work tree. Sign-off's whole runs with the release bars,
+T7 at the tile and A14 at the top, both gave SIGNOFF PASS, and their record
+checks matched the figures of ``runs/signoff.csv``. The lock check had no
+locked limits to compare beside the clone and is not applicable there; it
+passed in runs T6 and A13 in the work tree. The figures are tile setup
++47.2 ps and hold +13.9 ps, top setup +24.0 ps and hold +11.3 ps, and
+132.2 mW. The step summary is in ``runs/signoff/make_signoff_release_1_1.txt``, the
+consoles in ``runs/signoff/mmtp_tile_T7.txt`` and ``mmtp_A14.txt``, and the
+view-accuracy table in ``runs/signoff/view_accuracy_release.txt``.
+
+The steps and their times are listed below.
+
+==========================================  =======  ========
+Step                                        Verdict  Time
+==========================================  =======  ========
+flow of both levels to GDS                  PASS     344 s
+placement targets of both levels            PASS     8 s
+routed targets of both levels               PASS     62 s
+sign-off of mmtp_tile (T7)                  PASS     559 s
+sign-off of mmtp (A14)                      PASS     1,050 s
+flat timing and road-loop report            PASS     558 s
+flat timing verdicts                        PASS     0 s
+scan shift of mmtp_tile                     PASS     1 s
+scan shift of mmtp                          PASS     4 s
+four-state reset                            PASS     1 s
+clock and enable probes                     PASS     27 s
+equivalence of mmtp_tile                    PASS     9 s
+equivalence of mmtp                         PASS     25 s
+latency report                              PASS     11 s
+hand-off views of both levels               PASS     28 s
+view accuracy against flat timing           PASS     1,556 s
+==========================================  =======  ========
+
+The road-loop and latency records were written by this run from a clean
+work tree (commit 3beadd0). The road loops are +51.7 ps at SS and +352.1 ps
+at FF in all 16 instances, the latency 35 cycles at worst and 8.000 hits
+per cycle. The view comparison found no view optimistic by more than 0.3 ps
+and listed one group over 10 ps of pessimism, the AXI4-Lite inputs' hold at
+SS (``runs/boundary_timing.rst``, section 4). Its twelve sessions run one
+after another inside ``make signoff`` and took most of that step.
+
+2 Release 1.0 run
+=================
 
 ``make signoff RELEASE=1`` ran on a clean clone of commit a7bd891, on eight
 threads, from 00:55 to 01:46 UTC (51 minutes, with three DRC runs of the
@@ -49,7 +96,7 @@ capture alike and the instances cannot differ. The latency record
 cycle in the sustained run. It reads the work tree as modified only because
 the road-loop record had just been written into it.
 
-2 DRC coverage
+3 DRC coverage
 ==============
 
 Sign-off's DRC checks a drawn sample of 10 um windows, 36 of the tile's 48
@@ -77,3 +124,6 @@ The default draw is that of the whole runs, made without a seed. The
 seeded runs of the top took about 42 minutes each, four side by side with
 three cores each. Sign-off does not report which windows it drew, so the
 share of the die that the five draws cover together was not computed.
+These draws were made on the layouts of release 1.0. The tile's layout is
+the same in release 1.1; the top's was rebuilt and has only the default
+draw of runs A12 to A14, with 0 judged markers.

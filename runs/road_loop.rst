@@ -12,17 +12,17 @@ Road-Loop Report
 Each road loop runs from a road's mask and sum registers back to the same
 road's, inside one tile instance. Its worst path is taken from the flat
 timing of the routed top, with all 16 instances linked to the tile's
-netlist. The record was written at commit a7bd891 (clean work tree) on
-2026-12-24 01:34 UTC.
+netlist. The record was written at commit 3beadd0 (clean work tree) on
+2026-12-24 07:16 UTC.
 
 The flat timing reports read are listed below.
 
-===================================  ======  =============================  ==========
-Report                               Corner  Parasitics                     Clocks
-===================================  ======  =============================  ==========
-``build/checks/flat_timing_SS.txt``  SS      top extracted, tile extracted  propagated
-``build/checks/flat_timing_FF.txt``  FF      top extracted, tile extracted  propagated
-===================================  ======  =============================  ==========
+===================================  ======  ============================================  ==========
+Report                               Corner  Parasitics                                    Clocks
+===================================  ======  ============================================  ==========
+``build/checks/flat_timing_SS.txt``  SS      top and tile extracted, boundary nets joined  propagated
+``build/checks/flat_timing_FF.txt``  FF      top and tile extracted, boundary nets joined  propagated
+===================================  ======  ============================================  ==========
 
 2 Road loops
 ============

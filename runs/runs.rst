@@ -49,6 +49,8 @@ A11     top     a7bd891   release      +25.5     0         +10.3  0         0   
 A12     top     7c842cd   sign-off     +24.0     0         +11.3  0         0       37,448     5,421.6
 T6      tile    7c842cd   sign-off     +47.2     0         +13.9  0         0       20,081     3,068.8
 A13     top     7c842cd   sign-off     +24.0     0         +11.3  0         0       37,448     5,421.6
+T7      tile    3beadd0   release      +47.2     0         +13.9  0         0       20,081     3,068.8
+A14     top     3beadd0   release      +24.0     0         +11.3  0         0       37,448     5,421.6
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -64,7 +66,7 @@ plane_relay.rst                   A2
 sizing.rst                        T2, A3, A4, A5
 routed_signoff.rst                T3, A6, A7, A8
 closure.rst                       T4, A9, A10
-release.rst                       T5, A11, DRC coverage, release 1.1 run
+release.rst                       T5, A11, T7, A14, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
