@@ -343,7 +343,7 @@ sign-off timer takes 41.5 ps, and an ideal slew at the port. On
 ``s_axi_wdata[2]`` the view's hold is 15.5 ps above flat timing. The chip
 may take the flat figure, 49.8 ps, for these inputs at SS. No other group is
 pessimistic by more than 4.3 ps. The figures come from ``make
-view-accuracy`` on the layouts of runs T5 and A12.
+view-accuracy`` on the layouts of runs T7 and A14.
 
 9 What was not checked
 ======================
