@@ -13,7 +13,8 @@ Each case below is a concrete input, setting or layout under which the first
 MMTP design gave a wrong or lost segment, missed a limit or left a figure
 undefined. Cases R1 to R10 were found in the first design and cases C1 to
 C6 in the design with those fixes applied. Every fix is now part of the MMTP
-Block Specification or the MMTP Interface.
+Block Specification or the MMTP Interface. Cases E1 to E5 come from the
+review of the plane-off ECO of release 1.2 and are given in section 7.
 
 A High case gives wrong data, misses a limit or leaves a sign-off figure
 undefined in normal operation. A Medium
@@ -352,3 +353,91 @@ top       90, 95   a road clock gate's enable stuck at 1. Without a hit in the
                    the same values and change only power. The probes' road
                    clock check catches them.
 ========  =======  ==============================================================
+
+7 Release 1.2 review
+====================
+
+Release 1.2 adds the field PLANE_OFF (MMTP Interface, section 4.3) as a
+functional ECO on the routed top of release 1.1, with the RTL changed by
+the patch in ``eco/plane_off`` only. The cases found in the review of that
+ECO are listed below. Severity is graded as in section 1. In this table the
+Spec. column reads Intf. for a section of the MMTP Interface, and ECO where
+the fix lies in the ECO's layout steps and no document holds it. The ECO
+bench is the testbench with the patches of ``eco/plane_off`` applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 6 14
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix
+     - Spec.
+     - Covered by
+   * - E1
+     - Fill taken out and put back with the layout tool's own commands
+       either rebuilds the fill of the whole top or places new fill in the
+       sites that the ECO's cells left free. The frozen comparison then
+       counts added cells that carry no ECO name and cannot be listed
+       before the run, and the ECO fails its own goals.
+     - High
+     - Fill is removed one instance at a time, under the new cells'
+       footprints only, and the gaps are filled again with cells named with
+       the ECO's prefix (``eco_plane_off_``). The except list names the
+       removed fill by the base's fill prefix (``FILLER_``). The goals count
+       fill apart from logic.
+     - ECO
+     - The ECO's sign-off (run E1), frozen check
+   * - E2
+     - On the nearest clock leaf, a new register can land behind another
+       register's clock gate and never capture a THRESH write. On an
+       ungated leaf, eight more clock pins and their wire delay every sink
+       of that leaf by a few ps. Among them are the register-bus crossing
+       registers and the port registers, which have 11.3 ps of hold left at
+       FF.
+     - High
+     - The new registers get clock leaf buffers of their own on the
+       ungated ``core_clk`` branch. The RTL holds their value with a
+       multiplexer, not a gated clock. After the edit the whole top is
+       timed and repaired in both modes at SS and FF.
+     - ECO
+     - The ECO bench's ``+test=plane_off`` run on the ECO's netlist
+       (sign-off's gate simulation), with a THRESH write that turns each
+       plane off. The ECO's sign-off (run E1), slack check.
+   * - E3
+     - The register bus and the notch lie about 380 to 530 um apart. Eight
+       single-cycle nets would cross the die with repeaters only in the
+       hub, the west strip and the channels, where the architecture gives
+       its own transfers across the die a registered stage. The first
+       estimate of 40 to 60 cells left out the repeaters and reset gates.
+     - High
+     - One relay register per bit, placed beside each valid gate, is added
+       in the RTL patch, and the interface states the relay's cycle. The
+       estimate is 80 to 120 cells, with fill counted apart.
+     - 4.3, Intf. 4.3
+     - The ECO's sign-off (run E1) and the flat timing of the ECO's top
+   * - E4
+     - One THRESH write that sets a PLANE_OFF bit and lowers a threshold
+       ranks the crossings still in the pipeline, built with the plane on,
+       at the lowered threshold, because the thresholds act about eleven
+       cycles after the ingest.
+     - High
+     - The two fields are changed in separate writes at least 45 core
+       cycles apart, PLANE_OFF first when a plane goes off and the
+       threshold first when it comes back.
+     - Intf. 4.3
+     - The ECO bench's ``+test=plane_off`` run, both orders checked
+       against the reference model
+   * - E5
+     - With the prefix on every new cell, equivalence cannot match the new
+       registers with the patched synthesis. Register names without the
+       prefix escape every list that selects the ECO's cells by it.
+     - High
+     - The registers keep the patched synthesis netlist's names
+       (``u_control.u_regs.plane_off_q[p]`` and
+       ``u_plane_off_relay.out_value[p]``) and are listed by name in the
+       except and clock-tree lists. Every other new cell carries the prefix
+       ``eco_plane_off_``.
+     - ECO
+     - The ECO's sign-off (run E1), equivalence and frozen checks

@@ -359,3 +359,32 @@ The items below were not checked, or only in part.
   itself a model of the layout. Crosstalk is timed by neither.
 * Sign-off's power comes from a run without cell delays, so glitch power is
   left out.
+
+10 Release 1.2
+==============
+
+Release 1.2 adds the field PLANE_OFF of THRESH (MMTP Interface, section
+4.3) as a functional ECO on the routed top of release 1.1. The tile, the
+outline, the pins and their order do not change. The top's LEF and every
+view of the tile stay as they are in release 1.1, and the chip takes new
+views of the top only. The views of release 1.2 are listed below.
+
+================  ======================================================
+View              Release 1.2
+================  ======================================================
+Liberty           new, the top in both modes at SS, TT and FF
+Netlist           new, both forms of section 8
+GDS               new, holding the tile's layout of release 1.1
+SPEF              new
+SDC               new stand-alone files of the top, one for each mode
+                  and corner
+LEF               the top's of release 1.1
+Tile views        those of release 1.1
+================  ======================================================
+
+The ECO's 16 registers are scan flip-flops in the top's core chains 48 to
+54 (section 7), and every chain still holds at most 1,500 flip-flops.
+
+Firmware that switches a plane off or back on must change PLANE_OFF and
+the thresholds in two THRESH writes, in the order given in the MMTP
+Interface, section 4.3.

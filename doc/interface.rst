@@ -129,7 +129,8 @@ cycle, and a write that arrives in that cycle waits behind it. A write whose
 address or data has been accepted holds off reads until it completes. A
 register write takes effect in the core domain before its response. Hits
 that are in the mapper or the tiles at that time may be handled with either
-the old or the new value. The order between a control access to a table and
+the old or the new value. The hits that see a write of PLANE_OFF are given
+exactly in section 4.3. The order between a control access to a table and
 the fit's reads is given in section 4.2 of the specification.
 
 A write with a strobe other than 0xF is answered SLVERR at any address. A
@@ -141,11 +142,11 @@ write to a read-only register (ID) is answered OKAY and has no effect.
 The registers are listed below. All are 32 bits wide. Bits not listed read
 0 and ignore writes.
 
-=========================  ======  ======  ================  ====================================
+=========================  ======  ======  ================  ==========================================
 Address                    Name    Access  Reset             Fields
-=========================  ======  ======  ================  ====================================
+=========================  ======  ======  ================  ==========================================
 0x0000                     ID      RO      0x4D4D5450        [31:0] identifier
-0x0004                     THRESH  RW      0x00000033        [2:0] THR_H, [6:4] THR_S
+0x0004                     THRESH  RW      0x00000033        [2:0] THR_H, [6:4] THR_S, [15:8] PLANE_OFF
 0x0010                     IGNSTB  RC      0                 [15:0] IGNORED_STROBES
 0x0014                     SHORTX  RC      0                 [15:0] SHORT_CROSSINGS
 0x0018                     DROPHT  RC      0                 [15:0] DROPPED_HITS
@@ -154,7 +155,7 @@ Address                    Name    Access  Reset             Fields
 0x0104 + 0x10 p            STEREO  RW      0                 [13:0] signed stereo shift
 0x0108 + 0x10 p            INVZ    RW      0x00008000        [15:0] unsigned 1/z, gain INVZ / 2^15
 0x1000 + 0x400 t + 4 i     TABLE   RW      kept              entry i of table t
-=========================  ======  ======  ================  ====================================
+=========================  ======  ======  ================  ==========================================
 
 Plane p runs from 0 to 7. The tables t are 0 RECIP_H, 1 RECIP_P, 2 ATAN_TH,
 3 ATAN_PHI and 4 ATAN_DEF, each with entries i from 0 to 255. The table
@@ -177,3 +178,76 @@ THR_H and THR_S hold any value written. Values outside 1 to 4 are not
 refused. Every candidate needs at least one horizontal, one U and one V
 hit, so THR_H of 0 acts as 1 and THR_S of 0 or 1 acts as 2. Values 5 to 7
 can never be met, so no road is a candidate while such a value is set.
+
+PLANE_OFF (section 4.3) changes neither the thresholds nor the rule above.
+A plane that is switched off gives no hits, so every candidate still needs
+a horizontal, a U and a V hit from the planes that are on, and with both U
+planes or both V planes off no road is a candidate. With one horizontal
+plane off, a track can still reach THR_H of 3 on the other three horizontal
+planes. With one stereo plane off, THR_S of 3 needs all three remaining
+stereo planes.
+
+4.3 Plane-off field
+-------------------
+
+PLANE_OFF switches detector planes off, bit p for plane p and so for lane p
+of the hit ports. While bit p is 1, the hits of lane p are removed at the
+ingest (the specification, section 3.1). A removed hit is counted in
+neither DROPPED_HITS nor RANGE_DROPS. The field exists from release 1.2.
+Release 1.1 reads bits [15:8] of THRESH as 0 and ignores writes to them,
+and ID is the same in both releases.
+
+The field is written together with the thresholds and reaches the ingest
+through one relay register (the specification, section 4.3). ``ctrl_clk``
+is ``core_clk`` divided by two with rising edges aligned, so every
+``ctrl_clk`` edge is also a ``core_clk`` edge. A write is accepted at the
+``ctrl_clk`` edge A at which the later of its AW and W handshakes
+completes, and BVALID is set at the ``ctrl_clk`` edge B, one control cycle
+later. The core edges of a THRESH write are listed below. A hit belongs to
+the core edge at which the hit port registers sample it.
+
+==========================================  ==============  ==============
+Event                                       From A          From B
+==========================================  ==============  ==============
+THR_H, THR_S and PLANE_OFF take the write   A + 1           B - 1
+last hits that see the old PLANE_OFF        A + 1           B - 1
+first hits that see the new PLANE_OFF       A + 2           B
+BVALID set                                  A + 2           B
+==========================================  ==============  ==============
+
+The first port cycle that sees a write is therefore the cycle whose edge
+sets BVALID. The thresholds take the write one core cycle earlier, but they
+act in the tiles' rank stage, about eleven cycles after a hit leaves the
+port register.
+
+A crossing window that is open while PLANE_OFF changes can hold hits of
+that plane from before the change and none after it, when the plane is
+turned off. When the plane is turned on, the window can hold none from
+before the change and hits after it.
+
+The settings recommended with one plane off are listed below. The other
+threshold keeps its value.
+
+==================  ==========  ===================================================
+Planes off          Setting     Reason
+==================  ==========  ===================================================
+one horizontal      THR_H = 2   one more horizontal hit may be missing, where 3
+                                needs every remaining horizontal plane
+one stereo          THR_S = 2   3 needs all three remaining stereo planes
+==================  ==========  ===================================================
+
+A single THRESH write that sets a PLANE_OFF bit and lowers a threshold
+would rank the crossings still in the pipeline, which were built with the
+plane on, at the lowered threshold, because the thresholds act about
+eleven cycles after the ingest. Firmware must therefore change the two
+fields in separate writes, in the order below. Each write carries both
+fields, and firmware reads THRESH, changes one field and writes it back. The wait of 45 core cycles
+(33.0 ns) is one crossing of 34 cycles and the 11 cycles up to the rank
+stage, counted from the response of the first write.
+
+#. To turn plane p off, write THRESH with bit p of PLANE_OFF set and the
+   thresholds unchanged. At least 45 core cycles after that write's
+   response, write the lowered threshold.
+#. To turn plane p back on, write the raised threshold with PLANE_OFF
+   unchanged. At least 45 core cycles after that write's response, write
+   THRESH with bit p of PLANE_OFF clear.

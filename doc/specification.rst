@@ -146,6 +146,16 @@ window that is open in its cycle, including slot 0 of a new window. A valid
 lane in a cycle with no open window is dropped, and DROPPED_HITS counts each
 such lane. Every window gives one crossing, also when it holds no hit.
 
+From release 1.2, planes can be switched off by the field PLANE_OFF
+(section 4.3). While bit p of the field is 1, every hit on lane p is
+removed at the ingest, after the hit port register and before the window
+logic and the counters see it. A removed hit is counted in neither
+DROPPED_HITS nor RANGE_DROPS and reaches no road, so every window holds
+what it would hold had the hit never arrived. The crossing strobe and the
+other lanes are not affected. The gate adds no pipeline stage, and latency
+(section 3.7) and throughput are unchanged. The hits of a window that is
+open while the field changes are given in the MMTP Interface, section 4.3.
+
 3.2 Mapper
 ----------
 
@@ -202,6 +212,10 @@ candidate when all of the following hold.
 The non-zero rule gives every average of the fit a divisor, whatever the
 thresholds. The outcome of thresholds outside 1 to 4 is given in the MMTP
 Interface, section 4.2.
+
+A plane switched off by PLANE_OFF gives no hit to any road, and the field
+changes neither the thresholds nor the rules above. The outcome with planes
+switched off is also given in the MMTP Interface, section 4.2.
 
 The own rule keeps a road that lies between two tracks from taking both
 their hits and replacing them with a segment where no track passed. A road
@@ -338,6 +352,24 @@ has priority. A table written while traffic flows can give either the old or
 the new entry to the segments of the crossings that are in the fit at that
 time.
 
+4.3 Plane-off field
+-------------------
+
+From release 1.2 (the ECO build of section 11), bits [15:8] of THRESH hold
+the field PLANE_OFF, with bit p for plane p. The field is read and written
+with the thresholds. Release 1.1 (commit 3beadd0) reads these bits as 0
+and ignores writes to them.
+
+The field registers (``u_control.u_regs.plane_off_q``) sit with the other
+core registers at the register bus, in the west strip. The valid gates of
+the ingest sit at the notch, 320 to 430 um away in Manhattan distance.
+Each bit therefore reaches its lane's gate through one relay register
+(``u_plane_off_relay``) placed beside the gate, in the same way as the
+plane registers reach the mapper through ``u_plane_relay``. The relay adds
+one core cycle between the write in the core and the first hits that see
+it. The cycle counts of a write and the order of writes for firmware are
+given in the MMTP Interface, section 4.3.
+
 5 Resets
 ========
 
@@ -362,6 +394,12 @@ AXI slave state                     see 5.2        cleared
 Register bus handshake              cleared        cleared
 ==================================  =============  =============
 
+PLANE_OFF is a core register. The core reset clears it with the
+thresholds, which turns every plane on, and a control reset alone keeps
+it. The field's relay registers (section 4.3) have no reset. They
+take the cleared field one core cycle after it, within the minimum length
+of section 5.3.
+
 5.2 Transfers around a reset
 ----------------------------
 
@@ -374,7 +412,8 @@ core reset, because it would reach the pins after their 735 ps output
 budget. A transfer accepted at an edge where ``core_rst_n`` was sampled low
 one core cycle before is therefore completed with SLVERR and has no effect.
 A master that sets VALID in the first cycle after a reset ends is served
-then or later. BVALID and RVALID are low while the control reset is
+then or later. An access to THRESH, PLANE_OFF included, is handled as one
+to any other register. BVALID and RVALID are low while the control reset is
 asserted.
 
 An access that the slave has accepted and the core has not yet performed
@@ -400,12 +439,15 @@ distribution and the handshake on both sides.
 Reset           Minimum length          Reason
 ==============  ======================  ======================================
 core_rst_n      16 core_clk cycles      3 stages of distribution, 8 of the
-                                        longest valid pipeline, margin
+                                        longest valid pipeline, the
+                                        plane-off relay, margin
 ctrl_rst_n      8 ctrl_clk cycles       2 stages of distribution and the
                                         handshake, margin
 ==============  ======================  ======================================
 
-The two resets can be asserted and released in any order and at any time.
+The plane-off relay of release 1.2 is taken from the margin, and both
+lengths are those of release 1.1. The two resets can be asserted and
+released in any order and at any time.
 
 6 Memories
 ==========
@@ -590,7 +632,10 @@ at most 1,500 flip-flops, which the floorplan check enforces. A tile holds
 3,196 flip-flops, so its chains hold 1,065 or 1,066. Tile t's chain c is
 top chain 3t + c, so chains 0 to 47 run through the tiles, chains 48 to 54
 through the top's core registers and chain 55 through the control
-registers. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
+registers. In release 1.2 the 8 PLANE_OFF registers and their 8 relay
+registers are scan flip-flops as well, each stitched into the one of chains
+48 to 54 that passes nearest, and every chain still holds at most 1,500
+flip-flops. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
 1. In mode ``func`` ``scan_en`` is held at 0.
 
 11 RTL freeze
@@ -612,3 +657,10 @@ One change has been made since the freeze, at commit 83f9409: each tile has
 three scan chains in place of two (``TILE_CHAINS``), because the floorplan
 check's chain report of run T3 gave two chains of 1,598 flip-flops against
 the 1,500 planned. The change adds scan ports and alters no function.
+
+Release 1.2 changes the RTL only by the patch in ``eco/plane_off``, which
+adds the PLANE_OFF field, its relay and the gate at the ingest (section
+4.3). The build applies the patch to a copy of the sources under
+``build/plane_off/src``, so ``rtl/`` stays as it is in release 1.1, and the
+patched top is built as a functional ECO on the routed top of release 1.1.
+The tile is not changed.
