@@ -27,7 +27,9 @@ VERDICT_LINE    = re.compile(r"^BENCH (PASS|FAIL)\b")
 def read_bench(config_path):
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
-    with open(config["design"]) as handle:
+    # The design file may name entries of the configuration's [vars].
+    design_path = re.sub(r"\$(\w+)", lambda match: config.get("vars", {})[match.group(1)], config["design"])
+    with open(design_path) as handle:
         design = json.load(handle)
     bench = design["bench"]
 
@@ -143,10 +145,10 @@ def table(header, rows):
 
 def record(arguments, results, problems):
     state = "clean work tree" if arguments.tree == "clean" else "work tree with local changes"
-    title = "Latency Report"
+    title = "Latency Report" + (f" of {arguments.release}" if arguments.release else "")
     lines = [
         ".. " + "=" * 75,
-        ".. latency.rst : written by checks/latency_report.py, do not edit",
+        f".. {os.path.basename(arguments.out)} : written by checks/latency_report.py, do not edit",
         ".. " + "=" * 75,
         "",
         "=" * len(title),
@@ -238,6 +240,7 @@ def parse_arguments():
     command.add_argument("--tree", required=True, help="clean, or modified when the work tree has changes")
     command.add_argument("--date", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--release", default="", help="release whose bench was run, named in the title")
     return parser.parse_args()
 
 

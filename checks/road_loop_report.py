@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -23,6 +24,7 @@ def parse_arguments():
     parser.add_argument("--tree", required=True, help="clean, or modified when the work tree has changes")
     parser.add_argument("--date", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", default="", help="release whose top was timed, named in the title")
     return parser.parse_args()
 
 
@@ -138,10 +140,10 @@ def row_order(instance, corner):
 
 def record(arguments, reports, rows, problems):
     state = "clean work tree" if arguments.tree == "clean" else "work tree with local changes"
-    title = "Road-Loop Report"
+    title = "Road-Loop Report" + (f" of {arguments.release}" if arguments.release else "")
     lines = [
         ".. " + "=" * 75,
-        ".. road_loop.rst : written by checks/road_loop_report.py, do not edit",
+        f".. {os.path.basename(arguments.out)} : written by checks/road_loop_report.py, do not edit",
         ".. " + "=" * 75,
         "",
         "=" * len(title),
