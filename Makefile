@@ -294,17 +294,18 @@ clean-top:
 SIGNOFF       ?= signoff
 SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-flow ci-source-tile ci-source-top ci-early signoff signoff-tile signoff-top check-final
+.PHONY: ci ci-flow ci-source-tile ci-source-top ci-source-eco ci-early signoff signoff-tile signoff-top signoff-plane_off
+.PHONY: check-final
 
 ci:
-	$(MAKE) -j3 ci-flow ci-source-tile ci-source-top
+	$(MAKE) -j4 ci-flow ci-source-tile ci-source-top ci-source-eco
 	$(MAKE) check
 	$(MAKE) ci-early
-	$(MAKE) equiv
+	$(MAKE) equiv eco-equiv
 	$(MAKE) probes
 
 ci-flow:
-	$(MAKE) -j1 all
+	$(MAKE) -j1 all eco
 
 ci-source-tile:
 	$(SIGNOFF) run signoff/mmtp_tile.toml --only $(SOURCE_CHECKS) --out build/signoff/ci_tile > build/ci_source_tile.log 2>&1 \
@@ -315,6 +316,12 @@ ci-source-top:
 	$(SIGNOFF) run signoff/mmtp.toml --only $(SOURCE_CHECKS) --out build/signoff/ci_top > build/ci_source_top.log 2>&1 \
 	    || { tail -60 build/ci_source_top.log; exit 1; }
 	@tail -3 build/ci_source_top.log
+
+# The ECO's configuration judges the patched sources, so they are made first.
+ci-source-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_eco > build/ci_source_eco.log 2>&1 \
+	    || { tail -60 build/ci_source_eco.log; exit 1; }
+	@tail -3 build/ci_source_eco.log
 
 ci-early: $(TILE)/place/mmtp_tile.def $(TOP)/place/mmtp.def
 	$(SIGNOFF) run signoff/mmtp_tile.toml --early $(TILE)/place/mmtp_tile.def
@@ -333,14 +340,20 @@ signoff-tile signoff-top: signoff-%:
 	$(SIGNOFF) run signoff/$(if $(filter tile,$*),mmtp_tile,mmtp).toml $(SIGNOFF_ARGS) > build/signoff_$*.log 2>&1; \
 	    status=$$?; tail -25 build/signoff_$*.log; test $$status -eq 0 && tail -1 build/signoff_$*.log | grep -q '^SIGNOFF PASS'
 
+signoff-plane_off:
+	@mkdir -p build
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_plane_off.log 2>&1; \
+	    status=$$?; tail -25 build/signoff_plane_off.log; test $$status -eq 0 && tail -1 build/signoff_plane_off.log | grep -q '^SIGNOFF PASS'
+
 # The floorplan, scan and Vt targets on the routed layouts of both levels
 check-final: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def
 	$(call CHECK_CMD,mmtp_tile,$(TILE),final)
 	$(call CHECK_CMD,mmtp,$(TOP),final)
 
 # Every level from its sources to GDS, sign-off's whole run at each level,
-# then the project's checks. Each step runs in a make of its own with its
-# log in build/signoff_logs, and the summary gives one verdict line a step.
+# then the project's checks, and the same for the plane-off ECO. Each step
+# runs in a make of its own with its log in build/signoff_logs, and the
+# summary gives one verdict line a step.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS    := build/signoff_logs
 
@@ -369,6 +382,19 @@ signoff:
 	$(call signoff_step,latency report,latency-report)
 	$(call signoff_step,hand-off views of both levels,handoff)
 	$(call signoff_step,view accuracy against flat timing,view-accuracy)
+	$(call signoff_step,plane-off ECO of the top to GDS,eco)
+	$(call signoff_step,routed targets of the ECO's top,eco-check-final)
+	$(call signoff_step,sign-off of mmtp_plane_off,signoff-plane_off)
+	$(call signoff_step,ECO: flat timing and road-loop report,eco-road-loop-report)
+	$(call signoff_step,ECO: flat timing verdicts,eco-flat-timing-verdicts)
+	$(call signoff_step,ECO: scan shift of mmtp,eco-scan-sim)
+	$(call signoff_step,ECO: four-state reset,eco-xstate)
+	$(call signoff_step,ECO: clock and enable probes,eco-probes)
+	$(call signoff_step,ECO: equivalence of mmtp,eco-equiv)
+	$(call signoff_step,ECO: latency report,eco-latency-report)
+	$(call signoff_step,ECO: hand-off views,eco-handoff)
+	$(call signoff_step,ECO: LEF equal to release 1.1's,eco-lef)
+	$(call signoff_step,ECO: view accuracy against flat timing,eco-view-accuracy)
 	@date -u '+ended   %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -541,7 +567,14 @@ equiv-top: $(CHECKS)/netlist/mmtp_functional.v
 # Pictures for the documents
 # ============================================================================
 # Smaller copies of the final layouts, committed under doc/images.
-.PHONY: images
+.PHONY: images eco-images
+
+# The ECO's top, and its new cells marked on the floorplan
+eco-images: $(ECO)/final/mmtp.def $(ECO)/eco/mmtp.odb $(TILE)/views/mmtp_tile.lef flow/eco_picture.py
+	$(call logged,PICTURE_WIDTH=1600 PICTURE_OUT=doc/images/mmtp_plane_off_final.png $(call PICTURE_CMD,mmtp,$(ECO),final),\
+	    $(ECO)/logs/picture_doc.log)
+	$(PYTHON) flow/eco_picture.py --def $(ECO)/final/mmtp.def --cells $(ECO)/reports/eco_plane_off.txt \
+	    --tile-lef $(TILE)/views/mmtp_tile.lef --sram-lef $(SRAM_LEF) --out doc/images/mmtp_plane_off_cells.png
 
 images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_tile.lef
 	$(call logged,PICTURE_WIDTH=1200 PICTURE_OUT=doc/images/mmtp_tile_final.png $(call PICTURE_CMD,mmtp_tile,$(TILE),final),$(TILE)/logs/picture_doc.log)
@@ -724,10 +757,11 @@ $(ECO_XSTATE_RUNS): eco-xstate-%: $(ECO_SRC)/design.json
 	@grep -E "^(core reset|x check)" $(ECO_CHECKS)/logs/xstate_$*.log
 
 # The proof takes the patched RTL in place of release 1.1's.
+ECO_EQUIV = $(call equiv_run,mmtp,$(1),$(ECO_CHECKS)/equiv,core_clk ctrl_clk,mmtp_tile,$(EQUIV_BUDGET_TOP),$(2))
+
 eco-equiv: RTL := $(ECO_RTL)
 eco-equiv: $(ECO_CHECKS)/netlist/mmtp_functional.v $(ECO_SRC)/design.json
-	$(call logged,$(call equiv_run,mmtp,$<,$(ECO_CHECKS)/equiv,core_clk ctrl_clk,mmtp_tile,$(EQUIV_BUDGET_TOP),\
-	    $(ECO_CHECKS)/equiv_mmtp.txt),$(ECO_CHECKS)/logs/equiv.log)
+	$(call logged,$(call ECO_EQUIV,$<,$(ECO_CHECKS)/equiv_mmtp.txt),$(ECO_CHECKS)/logs/equiv.log)
 	@grep -E "^(time|verdict)" $(ECO_CHECKS)/equiv_mmtp.txt
 
 # ----------------------------------------------------------------------------
