@@ -705,7 +705,12 @@ ACCURACY_PARTS := flat_func flat_shift tiles_func tiles_shift model_func model_s
 ACCURACY_CMD = PART=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) FLAT_SPEF=$(FLAT_SPEF) OUT=$(4) \
     sta -no_init -no_splash -threads 1 -exit checks/view_accuracy.tcl
 
-view-accuracy: $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(VIEW_ACCURACY)/$(part)_$(corner).txt))
+# The twelve sessions are single-threaded and run six at a time.
+ACCURACY_JOBS := 6
+
+view-accuracy:
+	$(MAKE) --no-print-directory -j$(ACCURACY_JOBS) \
+	    $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(VIEW_ACCURACY)/$(part)_$(corner).txt))
 	$(call logged,$(call ACCURACY_CMD,table,,,$(VIEW_ACCURACY)/view_accuracy.txt),$(VIEW_ACCURACY)/logs/table.log)
 	@cat $(VIEW_ACCURACY)/view_accuracy.txt
 
@@ -881,7 +886,9 @@ ECO_ACCURACY := $(ECO_CHECKS)/view_accuracy
 ECO_ACCURACY_CMD = PART=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(ECO_HANDOFF) FLAT_SPEF=$(ECO_FLAT_SPEF) OUT=$(4) \
     sta -no_init -no_splash -threads 1 -exit checks/view_accuracy.tcl
 
-eco-view-accuracy: $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(ECO_ACCURACY)/$(part)_$(corner).txt))
+eco-view-accuracy:
+	$(MAKE) --no-print-directory -j$(ACCURACY_JOBS) \
+	    $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(ECO_ACCURACY)/$(part)_$(corner).txt))
 	$(call logged,$(call ECO_ACCURACY_CMD,table,,,$(ECO_ACCURACY)/view_accuracy.txt),$(ECO_ACCURACY)/logs/table.log)
 	@cat $(ECO_ACCURACY)/view_accuracy.txt
 

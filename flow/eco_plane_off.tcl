@@ -585,10 +585,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # Each register group gets a leaf buffer of its own, of the same cell and on
 # the same branch as the leaf of its neighbours, so that no leaf of the
 # start gains a load.
-proc add_leaf {name sinks neighbour} {
+proc add_leaf {name sinks neighbour {master ""}} {
     set leaf [[driver_of [pin_net $neighbour CLK]] getInst]
     set branch [pin_net $leaf A]
-    set buffer [add_cell [[$leaf getMaster] getName] $name]
+    if {$master eq ""} { set master [[$leaf getMaster] getName] }
+    set buffer [add_cell $master $name]
     set xs [lmap sink $sinks { lindex [location_of $sink] 0 }]
     set ys [lmap sink $sinks { lindex [location_of $sink] 1 }]
     place_near $buffer [list [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
@@ -601,7 +602,17 @@ proc add_leaf {name sinks neighbour} {
 }
 
 add_leaf ${prefix}clock_field $field_regs $thr_low
-add_leaf ${prefix}clock_relay $relay_regs [find_inst {u_ingest.port_valid\[0\]$_DFF_P_}]
+
+# The relays spread over 100 um along the notch, and one leaf for all eight
+# gave 60.5 ps of clock slew at TT at the farthest, over sign-off's 60 ps.
+# The four western and the four eastern relays get a small leaf each, on
+# the branches of the port registers at the two ends, because two large
+# leaves on one branch delayed its other leaves and cost the mapper 14 ps.
+set relays_by_x [lsort -integer -index 1 [lmap relay $relay_regs { list $relay [lindex [location_of $relay] 0] }]]
+add_leaf ${prefix}clock_relay_0 [lmap entry [lrange $relays_by_x 0 3] { lindex $entry 0 }] \
+    [find_inst {u_ingest.port_valid\[0\]$_DFF_P_}] BUFx4f_ASAP7_75t_R
+add_leaf ${prefix}clock_relay_1 [lmap entry [lrange $relays_by_x 4 7] { lindex $entry 0 }] \
+    [find_inst {u_ingest.port_valid\[7\]$_DFF_P_}] BUFx4f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Scan chains
