@@ -15,6 +15,22 @@ mmtp,setup_slack_ns,0.02401
 mmtp,synth_cells,27124
 mmtp,timed_endpoints,29155
 mmtp,wire_length_um,810517
+mmtp_plane_off,bench_hits_per_cycle,8
+mmtp_plane_off,bench_latency_cycles,35
+mmtp_plane_off,bench_traffic_end_ns,5333.6
+mmtp_plane_off,bench_traffic_start_ns,3337.1
+mmtp_plane_off,cell_area_um2,5435.51
+mmtp_plane_off,core_area_um2,113637
+mmtp_plane_off,die_area_um2,115176
+mmtp_plane_off,excepted_endpoints,112
+mmtp_plane_off,exceptions,4
+mmtp_plane_off,hold_slack_ns,0.010774
+mmtp_plane_off,period_ns,0.7338
+mmtp_plane_off,power_mw,132.25
+mmtp_plane_off,setup_slack_ns,0.006463
+mmtp_plane_off,synth_cells,27265
+mmtp_plane_off,timed_endpoints,29219
+mmtp_plane_off,wire_length_um,814951
 mmtp_tile,bench_hits_per_cycle,8
 mmtp_tile,bench_latency_cycles,35
 mmtp_tile,bench_traffic_end_ns,5333.6
