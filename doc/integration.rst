@@ -217,8 +217,8 @@ Worst sum of both levels     1.94% (VSS), against 3%
 
 The block is full scan with 56 chains. Every chain is clocked by one clock
 only, and the chains are stitched by location. Each tile chain holds 1,065
-or 1,066 flip-flops, the top's core chains 827 each and the control chain
-90. The chains of SDFH flops pass QN on, so a chain inverts at every stage.
+or 1,066 flip-flops, the top's core chains 827 each in release 1.1
+(section 10 gives release 1.2's) and the control chain 90. The chains of SDFH flops pass QN on, so a chain inverts at every stage.
 
 ==========  ==========  =====================================================
 Chains      Clock       Location
@@ -382,8 +382,25 @@ LEF               the top's of release 1.1
 Tile views        those of release 1.1
 ================  ======================================================
 
-The ECO's 16 registers are scan flip-flops in the top's core chains 48 to
-54 (section 7), and every chain still holds at most 1,500 flip-flops.
+The ECO's 16 registers are scan flip-flops in the top's core chains
+(section 7). Chains 51 to 54 hold 828, 834, 830 and 832 flip-flops in
+release 1.2, and the other chains are unchanged.
+
+The ECO's sign-off figures that change for the chip are listed below
+(run P2 of the runs record). The clock arrivals are sign-off's mean
+arrivals at the registers, which are not the project's clock report of
+section 1.
+
+==============================  ==============  ==============
+Figure                          Release 1.1     Release 1.2
+==============================  ==============  ==============
+setup slack, SS                 +24.0 ps        +6.5 ps
+hold slack, FF                  +11.3 ps        +10.8 ps
+core_clk arrival SS, TT, FF     --              488.8, 343.3,
+                                                260.4 ps
+block power (TT, workload)      132.2 mW        132.25 mW
+static IR drop, worst rail      1.61%           1.61%
+==============================  ==============  ==============
 
 Firmware that switches a plane off or back on must change PLANE_OFF and
 the thresholds in two THRESH writes, in the order given in the MMTP

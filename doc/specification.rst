@@ -551,6 +551,9 @@ Whole block                  358,744 placed cells (16 x 20,081 +
                              37,448), 297,400 logic cells
 ===========================  ===========================================
 
+Release 1.2 adds 91 cells to the top's own logic by its ECO (run P2), so
+the top holds 37,539 placed cells and the whole block 358,835.
+
 Top utilization is the top's own cells and SRAMs over the hub and west strip
 alone. The target of 62% holds for the scan netlist at the floorplan. After
 placement the figure counts the cells that lie inside the two regions, and
@@ -634,8 +637,8 @@ top chain 3t + c, so chains 0 to 47 run through the tiles, chains 48 to 54
 through the top's core registers and chain 55 through the control
 registers. In release 1.2 the 8 PLANE_OFF registers and their 8 relay
 registers are scan flip-flops as well, each stitched into the one of chains
-48 to 54 that passes nearest, and every chain still holds at most 1,500
-flip-flops. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
+48 to 54 that passes nearest. Chains 51 to 54 then hold 828, 834, 830 and
+832 flip-flops. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
 1. In mode ``func`` ``scan_en`` is held at 0.
 
 11 RTL freeze
