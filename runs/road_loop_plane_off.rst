@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. road_loop_plane_off.rst : written by checks/road_loop_report.py, do not edit
+.. ===========================================================================
+
+===============================
+Road-Loop Report of release 1.2
+===============================
+
+1 Inputs
+========
+
+Each road loop runs from a road's mask and sum registers back to the same
+road's, inside one tile instance. Its worst path is taken from the flat
+timing of the routed top, with all 16 instances linked to the tile's
+netlist. The record was written at commit 9c8f637 (work tree with local
+changes) on 2026-12-24 10:48 UTC.
+
+The flat timing reports read are listed below.
+
+=============================================  ======  ============================================  ==========
+Report                                         Corner  Parasitics                                    Clocks
+=============================================  ======  ============================================  ==========
+``build/checks/plane_off/flat_timing_SS.txt``  SS      top and tile extracted, boundary nets joined  propagated
+``build/checks/plane_off/flat_timing_FF.txt``  FF      top and tile extracted, boundary nets joined  propagated
+=============================================  ======  ============================================  ==========
+
+2 Road loops
+============
+
+The worst road-loop path of each instance and corner is listed below. Its
+cells include the start and end registers, and the SLVT share is taken over
+those cells. Every slack must be above zero.
+
+=============  ======  ========  =====  =====  ========================================  ==================================================
+Instance       Corner  Slack ps  Cells  SLVT   Start register                            End register
+=============  ======  ========  =====  =====  ========================================  ==================================================
+``u_tile_0``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_1``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_2``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_3``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_4``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_5``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_6``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_7``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_8``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_9``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_10``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_11``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_12``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_13``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_14``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_15``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_0``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_1``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_2``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_3``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_4``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_5``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_6``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_7``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_8``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_9``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_10``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_11``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_12``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_13``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_14``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_15``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
+=============  ======  ========  =====  =====  ========================================  ==================================================
+
+The worst loop is that of ``u_tile_0`` at SS, at +51.7 ps.
+
+3 Result
+========
+
+PASS: all 32 road loops have positive slack at SS and FF
