@@ -134,9 +134,10 @@ beside the port registers' own.
 =====================
 
 The ECO adds stages after release 1.1's and changes none of its scripts.
-The top's DEF and SPEF that make built in the work tree equal those of run
-A14 (SHA-256 of ``mmtp.def`` 7609ec17...888, of ``mmtp.spef``
-ecfa72ea...597b), and so does the tile's DEF.
+CI's run on a clean clone of commit c70aea6 (empty HOME, 20 minutes)
+rebuilt the top's DEF and SPEF and the tile's DEF equal to those of run A14
+(SHA-256 of ``mmtp.def`` 7609ec17...888, of ``mmtp.spef``
+ecfa72ea...597b), and the ECO's DEF equal to the one of runs P2 and P3.
 
 7 Not checked
 =============
