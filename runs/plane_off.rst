@@ -16,7 +16,7 @@ with the frozen script (27,265 cells, the reference of equivalence), and
 runs ``flow/eco_plane_off.tcl`` and ``flow/eco_plane_off_final.tcl`` on
 ``build/mmtp/final/mmtp.odb``. The tile, the outline, the pins and the
 top's LEF are unchanged. The figures below are from the layout of commit
-dbfb74f (runs P2 and P3) unless a line names another run.
+dbfb74f (run P2) unless a line names another run.
 
 The ECO adds 91 cells and no start cell moves. The router's own check
 gives 0 markers after the ECO's incremental route, and the flow's gates
@@ -137,14 +137,18 @@ The ECO adds stages after release 1.1's and changes none of its scripts.
 CI's run on a clean clone of commit c70aea6 (empty HOME, 20 minutes)
 rebuilt the top's DEF and SPEF and the tile's DEF equal to those of run A14
 (SHA-256 of ``mmtp.def`` 7609ec17...888, of ``mmtp.spef``
-ecfa72ea...597b), and the ECO's DEF equal to the one of runs P2 and P3.
+ecfa72ea...597b), and the ECO's DEF equal to the one of run P2.
 
 7 Not checked
 =============
 
-* The ECO was built and signed off on one layout; ``make signoff
-  RELEASE=1`` from a clean clone, with the three configurations in one run,
-  was started and stopped unfinished, so release 1.2 is not declared.
+* No whole sign-off run of the final ECO layout has finished. Run P3, the
+  whole run with the release bars on the layout of commit dbfb74f, ran
+  beside CI and was killed by the system after 6 minutes (out of memory),
+  with lock, size, design, structure, placement, equivalence and bench
+  passed and no other check finished. ``make signoff RELEASE=1`` from a
+  clean clone, with the three configurations in one run, was started and
+  stopped unfinished. Release 1.2 is therefore not declared.
 * The road-loop and latency records of release 1.2 were written from the
   layout of commit 9c8f637, whose relays had one clock leaf; the road loops
   lie inside the tiles, which the ECO does not touch.

@@ -77,7 +77,7 @@ routed_signoff.rst                T3, A6, A7, A8
 closure.rst                       T4, A9, A10
 release.rst                       T5, A11, T7, A14, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
-plane_off.rst                     T8, P1, P2, P3, the plane-off ECO
+plane_off.rst                     T8, P1, P2, P3 (killed), the plane-off ECO
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 road_loop_plane_off.rst           road-loop record of release 1.2 (generated)
