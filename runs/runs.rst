@@ -27,7 +27,9 @@ cells include the tiles' macros as release 1.1's top rows do. T8 is the
 tile's whole run again on the same layout, because make had streamed its
 GDS anew. P1 is the ECO's first whole run, which failed its clock slew and
 its bound on rerouted nets; P2 is a run of placement, frozen, slack,
-power, clocks, IR and goals on the layout that mends both. Run A12 failed
+power, clocks, IR and goals on the layout that mends both; P3 is the
+whole run with the release bars on that layout, which passed (console in
+``runs/signoff/mmtp_plane_off_P3.txt``). Run A12 failed
 two checks only: its levels check found the tile's GDS rewritten since the
 tile's last run, and its record check found 112 excepted endpoints against
 64 (the tiles' scan inputs, new in the views) and the power without the
@@ -60,6 +62,7 @@ A14     top     3beadd0   release      +24.0     0         +11.3  0         0   
 T8      tile    9c8f637   sign-off     +47.2     0         +13.9  0         0       20,081     3,068.8
 P1      ECO     9c8f637   sign-off     +6.7      0         +9.6   0         0       37,546     5,436.0
 P2      ECO     dbfb74f   sign-off     +6.5      0         +10.8  0         --      37,539     5,435.5
+P3      ECO     81067de   release      +6.5      0         +10.8  0         0       37,539     5,435.5
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -77,7 +80,7 @@ routed_signoff.rst                T3, A6, A7, A8
 closure.rst                       T4, A9, A10
 release.rst                       T5, A11, T7, A14, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
-plane_off.rst                     T8, P1, P2, P3 (killed), the plane-off ECO
+plane_off.rst                     T8, P1, P2, P3, the plane-off ECO
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 road_loop_plane_off.rst           road-loop record of release 1.2 (generated)
