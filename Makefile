@@ -353,14 +353,15 @@ check-final: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def
 # Every level from its sources to GDS, sign-off's whole run at each level,
 # then the project's checks, and the same for the plane-off ECO. Each step
 # runs in a make of its own with its log in build/signoff_logs, and the
-# summary gives one verdict line a step.
+# summary gives one verdict line a step. A step's label may hold an
+# apostrophe: it is escaped for the shell's single quotes.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS    := build/signoff_logs
 
 define signoff_step
 	@started=$$(date +%s); \
 	if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(2).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	printf '%-5s %-44s %5d s\n' $$verdict '$(1)' $$(( $$(date +%s) - started )) | tee -a $(SIGNOFF_SUMMARY)
+	printf '%-5s %-44s %5d s\n' $$verdict '$(subst ','\'',$(1))' $$(( $$(date +%s) - started )) | tee -a $(SIGNOFF_SUMMARY)
 endef
 
 signoff:
