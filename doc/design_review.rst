@@ -389,7 +389,7 @@ bench is the testbench with the patches of ``eco/plane_off`` applied.
        (``FILLER_``): sign-off compares no physical cell, and such an entry
        fails as one that matches no change.
      - ECO
-     - The ECO's sign-off (runs P1 and P2), frozen check
+     - The ECO's sign-off (runs P1 to P4), frozen check
    * - E2
      - On the nearest clock leaf, a new register can land behind another
        register's clock gate and never capture a THRESH write. On an
@@ -405,7 +405,7 @@ bench is the testbench with the patches of ``eco/plane_off`` applied.
      - ECO
      - The ECO bench's ``+test=plane_off`` run on the ECO's netlist
        (sign-off's gate simulation), with a THRESH write that turns each
-       plane off. The ECO's sign-off (runs P1 and P2), slack check.
+       plane off. The ECO's sign-off (runs P1 to P4), slack check.
    * - E3
      - The register bus and the notch lie 320 to 430 um apart. Eight
        single-cycle nets would cross the die with repeaters only in the
@@ -417,7 +417,7 @@ bench is the testbench with the patches of ``eco/plane_off`` applied.
        in the RTL patch, and the interface states the relay's cycle. The
        estimate is 80 to 120 cells, with fill counted apart.
      - 4.3, Intf. 4.3
-     - The ECO's sign-off (runs P1 and P2) and the flat timing of the ECO's top
+     - The ECO's sign-off (runs P1 to P4) and the flat timing of the ECO's top
    * - E4
      - One THRESH write that sets a PLANE_OFF bit and lowers a threshold
        ranks the crossings still in the pipeline, built with the plane on,
@@ -441,4 +441,4 @@ bench is the testbench with the patches of ``eco/plane_off`` applied.
        except and clock-tree lists. Every other new cell carries the prefix
        ``eco_plane_off_``.
      - ECO
-     - The ECO's sign-off (runs P1 and P2), equivalence and frozen checks
+     - The ECO's sign-off (runs P1 to P4), equivalence and frozen checks

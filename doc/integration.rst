@@ -387,17 +387,17 @@ The ECO's 16 registers are scan flip-flops in the top's core chains
 release 1.2, and the other chains are unchanged.
 
 The ECO's sign-off figures that change for the chip are listed below
-(run P2 of the runs record). The clock arrivals are sign-off's mean
-arrivals at the registers, which are not the project's clock report of
-section 1.
+(run P4 of the runs record, release 1.2's release run). The clock arrivals
+are sign-off's mean arrivals at the registers, which are not the project's
+clock report of section 1.
 
 ==============================  ==============  ==============
 Figure                          Release 1.1     Release 1.2
 ==============================  ==============  ==============
 setup slack, SS                 +24.0 ps        +6.5 ps
 hold slack, FF                  +11.3 ps        +10.8 ps
-core_clk arrival SS, TT, FF     --              488.8, 343.3,
-                                                260.4 ps
+core_clk arrival SS, TT, FF     --              489.1, 343.5,
+                                                260.5 ps
 block power (TT, workload)      132.2 mW        132.25 mW
 static IR drop, worst rail      1.61%           1.61%
 ==============================  ==============  ==============

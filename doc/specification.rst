@@ -551,7 +551,7 @@ Whole block                  358,744 placed cells (16 x 20,081 +
                              37,448), 297,400 logic cells
 ===========================  ===========================================
 
-Release 1.2 adds 91 cells to the top's own logic by its ECO (run P2), so
+Release 1.2 adds 91 cells to the top's own logic by its ECO (run P4), so
 the top holds 37,539 placed cells and the whole block 358,835.
 
 Top utilization is the top's own cells and SRAMs over the hub and west strip

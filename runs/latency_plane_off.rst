@@ -10,10 +10,10 @@ Latency Report of release 1.2
 ======
 
 Every run of the top's bench was simulated from RTL, with the design's files
-and the bench's own, at commit 9c8f637 (work tree with local changes) on
-2026-12-24 11:00 UTC. Latency is the bench's count of core cycles from a
-crossing's last hit at the input ports to its last segment word at the
-output ports, and must be at most 40 cycles in every run.
+and the bench's own, at commit 64a1fe5 (clean work tree) on 2026-12-24 18:52
+UTC. Latency is the bench's count of core cycles from a crossing's last hit
+at the input ports to its last segment word at the output ports, and must be
+at most 40 cycles in every run.
 
 The worst latency of each run is listed below.
 

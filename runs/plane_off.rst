@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================
-Runs P1 to P3: Plane-Off ECO (1.2)
+Runs P1 to P4: Plane-Off ECO (1.2)
 ======================================
 
 1 Summary
@@ -125,6 +125,19 @@ markers on 235 of 1,175 windows, LVS, equivalence, gate simulation and the
 RTL checks passed, and mutants 29 of 30 (all) and 18 of 20 (control), the
 survivors 3, 90 and 95 of release 1.1's top.
 
+Run P4 is the same whole run with the release bars inside ``make signoff
+RELEASE=1`` on a clean clone of commit 64a1fe5, which built the ECO from
+release 1.1's rebuilt top (``runs/release.rst``, section 1). It gave
+SIGNOFF PASS with the same figures, and the ECO's DEF and SPEF of that
+clone were identical to the work tree's (console in
+``runs/signoff/mmtp_plane_off_P4.txt``). The project's checks on the ECO's
+top passed in the same run, on this layout: scan shift through all 56
+chains, the four-state reset, equivalence with the patched RTL, the
+probes, flat timing with the road-loop record (+51.7 ps at SS and
++352.1 ps at FF in all 16 instances), the latency record (35 of 40 cycles,
+8.000 hits per cycle), the hand-off views, the LEF equal to release 1.1's,
+and the view comparison (no group optimistic by more than 0.4 ps).
+
 6 What failed on the way
 ========================
 
@@ -151,21 +164,19 @@ survivors 3, 90 and 95 of release 1.1's top.
 =====================
 
 The ECO adds stages after release 1.1's and changes none of its scripts.
-CI's run on a clean clone of commit c70aea6 (empty HOME, 20 minutes)
-rebuilt the top's DEF and SPEF and the tile's DEF equal to those of run A14
-(SHA-256 of ``mmtp.def`` 7609ec17...888, of ``mmtp.spef``
-ecfa72ea...597b), and the ECO's DEF equal to the one of run P2.
+CI's run on a clean clone of commit c70aea6 (empty HOME, 20 minutes) and
+the release run on a clean clone of commit 64a1fe5 each rebuilt the top's
+DEF and SPEF and the tile's DEF equal to those of run A14 (SHA-256 of
+``mmtp.def`` 7609ec17...888, of ``mmtp.spef`` ecfa72ea...597b), and the
+ECO's DEF equal to the one of runs P2 and P3.
 
 8 Not checked
 =============
 
-* ``make signoff RELEASE=1`` from a clean clone, with the three
-  configurations in one run, has not yet run to its end on this layout.
-  Run P3 below is the ECO's whole run with the release bars in the work
-  tree.
-* The road-loop and latency records of release 1.2 were written from the
-  layout of commit 9c8f637, whose relays had one clock leaf; the road loops
-  lie inside the tiles, which the ECO does not touch.
-* The view comparison of the ECO's top ran on that layout too (no group
-  optimistic by more than 2 ps; AXI4-Lite hold at SS 12.0 ps pessimistic
-  as in release 1.1).
+* Sign-off's DRC checks a drawn sample of 235 of the top's 1,175 windows
+  in each run; no further draw was made on the ECO's layout.
+* The ECO ran no automatic setup repair; the read term was sized by hand
+  (section 6), and the top keeps +6.5 ps at SS.
+* The frozen comparison does not cover the fill removed under the new
+  cells (``FILLER_*``), because sign-off compares no physical cell; the
+  removal is counted in section 2 only.

@@ -12,8 +12,8 @@ Road-Loop Report of release 1.2
 Each road loop runs from a road's mask and sum registers back to the same
 road's, inside one tile instance. Its worst path is taken from the flat
 timing of the routed top, with all 16 instances linked to the tile's
-netlist. The record was written at commit 9c8f637 (work tree with local
-changes) on 2026-12-24 10:48 UTC.
+netlist. The record was written at commit 64a1fe5 (clean work tree) on
+2026-12-24 18:40 UTC.
 
 The flat timing reports read are listed below.
 

@@ -29,7 +29,9 @@ GDS anew. P1 is the ECO's first whole run, which failed its clock slew and
 its bound on rerouted nets; P2 is a run of placement, frozen, slack,
 power, clocks, IR and goals on the layout that mends both; P3 is the
 whole run with the release bars on that layout, which passed (console in
-``runs/signoff/mmtp_plane_off_P3.txt``). Run A12 failed
+``runs/signoff/mmtp_plane_off_P3.txt``). T9, A15 and P4 are the whole
+runs with the release bars inside ``make signoff RELEASE=1`` for release
+1.2, on a clean clone. Run A12 failed
 two checks only: its levels check found the tile's GDS rewritten since the
 tile's last run, and its record check found 112 excepted endpoints against
 64 (the tiles' scan inputs, new in the views) and the power without the
@@ -63,6 +65,9 @@ T8      tile    9c8f637   sign-off     +47.2     0         +13.9  0         0   
 P1      ECO     9c8f637   sign-off     +6.7      0         +9.6   0         0       37,546     5,436.0
 P2      ECO     dbfb74f   sign-off     +6.5      0         +10.8  0         --      37,539     5,435.5
 P3      ECO     81067de   release      +6.5      0         +10.8  0         0       37,539     5,435.5
+T9      tile    64a1fe5   release      +47.2     0         +13.9  0         0       20,081     3,068.8
+A15     top     64a1fe5   release      +24.0     0         +11.3  0         0       37,448     5,421.6
+P4      ECO     64a1fe5   release      +6.5      0         +10.8  0         0       37,539     5,435.5
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -78,7 +83,7 @@ plane_relay.rst                   A2
 sizing.rst                        T2, A3, A4, A5
 routed_signoff.rst                T3, A6, A7, A8
 closure.rst                       T4, A9, A10
-release.rst                       T5, A11, T7, A14, DRC coverage
+release.rst                       T5, A11, T7, A14, T9, A15, P4, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
 plane_off.rst                     T8, P1, P2, P3, the plane-off ECO
 road_loop.rst                     road-loop record (generated)
