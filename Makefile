@@ -194,75 +194,6 @@ $(TOP)/%/mmtp.png: $(TOP)/%/mmtp.def $(TILE)/views/mmtp_tile.lef flow/picture.tc
 	$(call logged,$(call PICTURE_CMD,mmtp,$(TOP),$*),$(TOP)/logs/picture_$*.log)
 
 # ----------------------------------------------------------------------------
-# Plane-off ECO
-# ----------------------------------------------------------------------------
-# Release 1.2 is release 1.1's routed top with the plane-off field added by
-# an ECO stage. The patches in eco/plane_off are applied to a copy of the
-# sources, whose design file then names the copy, and the patched top is
-# synthesized with the frozen script and settings as the ECO's reference.
-ECO      := build/plane_off
-ECO_SRC  := $(ECO)/src
-ECO_RTL  := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_PATCHES := $(sort $(wildcard eco/plane_off/*.patch))
-ECO_SOURCES := $(RTL) $(wildcard model/*.sv tb/*.sv tb/models/*.sv) design.json
-
-.PHONY: eco-sources eco-synth
-
-eco-sources: $(ECO_SRC)/design.json
-
-$(ECO)/sources.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
-	$(call stamp)
-
-$(ECO_SRC)/design.json: $(ECO)/sources.sha256
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@sed -i 's#"\(rtl\|model\|tb\)/#"$(ECO_SRC)/\1/#' $@
-	@echo "  $(ECO_SRC): $(words $(ECO_PATCHES)) patches applied"
-
-eco-synth: $(ECO)/synth/mmtp.v
-
-$(ECO)/synth/inputs.sha256: $(ECO_SRC)/design.json constraints/mmtp_func.sdc $(TILE)/views/mmtp_tile_SS.lib $(SYNTH_SCRIPT) \
-        $(FLOW_COMMON) FORCE
-	$(call stamp,kept modules: $(TOP_KEEP))
-
-$(ECO)/synth/mmtp.v: $(ECO)/synth/inputs.sha256
-	$(call logged,SYNTH_TOP=mmtp SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/mmtp_func.sdc \
-	    SYNTH_BLACKBOX=mmtp_tile SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TILE)/views/mmtp_tile_SS.lib" SYNTH_KEEP="$(TOP_KEEP)" \
-	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO)/reports SYNTH_THREADS=$(THREADS) \
-	    $(SYNTH_CMD),$(ECO)/logs/synth.log)
-
-# The ECO stage edits release 1.1's routed top, and the final stage fills the
-# sites it left free and extracts the result. Release 1.1's own stages are
-# untouched, so that they rebuild its layouts.
-ECO_FLOW := $(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl
-
-.PHONY: eco eco-stage eco-final eco-gds
-
-eco:       eco-gds $(ECO)/final/mmtp.png
-eco-stage: $(ECO)/eco/mmtp.odb
-eco-final: $(ECO)/final/mmtp.odb
-eco-gds:   $(ECO)/final/mmtp.gds
-
-$(ECO)/eco/inputs.sha256: $(TOP)/final/mmtp.odb $(TOP)/reports/scan_chains.txt $(ECO)/synth/mmtp.v $(ECO_FLOW) \
-        flow/eco_plane_off.tcl FORCE
-	$(call stamp)
-
-$(ECO)/eco/mmtp.odb $(ECO)/eco/mmtp.def &: $(ECO)/eco/inputs.sha256
-	$(call logged,$(call LAYOUT_ENV,mmtp,$(ECO)) START_DB=$(TOP)/final/mmtp.odb START_SPEF=$(TOP)/final/mmtp.spef \
-	    START_CHAINS=$(TOP)/reports/scan_chains.txt ECO_SYNTH=$(ECO)/synth/mmtp.v $(PNR_CMD) flow/eco_plane_off.tcl,\
-	    $(ECO)/logs/eco.log)
-
-$(eval $(call layout_stage,$(ECO),mmtp,final,eco,flow/eco_plane_off_final.tcl,$(ECO_FLOW)))
-
-$(ECO)/final/mmtp.gds: $(ECO)/final/mmtp.def $(TILE)/final/mmtp_tile.gds $(TILE)/views/mmtp_tile.lef flow/stream_gds.py
-	$(call logged,$(STREAM_CMD) --def $< --lef $(CELL_LEFS) $(SRAM_LEF) $(TILE)/views/mmtp_tile.lef \
-	    --gds $(CELL_GDS) $(TILE)/final/mmtp_tile.gds --empty 'fakeram7_256x32' --out $@,$(ECO)/logs/gds.log)
-
-$(ECO)/%/mmtp.png: $(ECO)/%/mmtp.def $(TILE)/views/mmtp_tile.lef flow/picture.tcl flow/platform.tcl
-	$(call logged,$(call PICTURE_CMD,mmtp,$(ECO),$*),$(ECO)/logs/picture_$*.log)
-
-# ----------------------------------------------------------------------------
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
 check: check-tile check-top
@@ -294,18 +225,18 @@ clean-top:
 SIGNOFF       ?= signoff
 SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-flow ci-source-tile ci-source-top ci-source-eco ci-early signoff signoff-tile signoff-top signoff-plane_off
+.PHONY: ci ci-flow ci-source-tile ci-source-top ci-early signoff signoff-tile signoff-top
 .PHONY: check-final
 
 ci:
-	$(MAKE) -j4 ci-flow ci-source-tile ci-source-top ci-source-eco
+	$(MAKE) -j3 ci-flow ci-source-tile ci-source-top
 	$(MAKE) check
 	$(MAKE) ci-early
-	$(MAKE) equiv eco-equiv
+	$(MAKE) equiv
 	$(MAKE) probes
 
 ci-flow:
-	$(MAKE) -j1 all eco
+	$(MAKE) -j1 all
 
 ci-source-tile:
 	$(SIGNOFF) run signoff/mmtp_tile.toml --only $(SOURCE_CHECKS) --out build/signoff/ci_tile > build/ci_source_tile.log 2>&1 \
@@ -316,12 +247,6 @@ ci-source-top:
 	$(SIGNOFF) run signoff/mmtp.toml --only $(SOURCE_CHECKS) --out build/signoff/ci_top > build/ci_source_top.log 2>&1 \
 	    || { tail -60 build/ci_source_top.log; exit 1; }
 	@tail -3 build/ci_source_top.log
-
-# The ECO's configuration judges the patched sources, so they are made first.
-ci-source-eco: eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_eco > build/ci_source_eco.log 2>&1 \
-	    || { tail -60 build/ci_source_eco.log; exit 1; }
-	@tail -3 build/ci_source_eco.log
 
 ci-early: $(TILE)/place/mmtp_tile.def $(TOP)/place/mmtp.def
 	$(SIGNOFF) run signoff/mmtp_tile.toml --early $(TILE)/place/mmtp_tile.def
@@ -340,20 +265,14 @@ signoff-tile signoff-top: signoff-%:
 	$(SIGNOFF) run signoff/$(if $(filter tile,$*),mmtp_tile,mmtp).toml $(SIGNOFF_ARGS) > build/signoff_$*.log 2>&1; \
 	    status=$$?; tail -25 build/signoff_$*.log; test $$status -eq 0 && tail -1 build/signoff_$*.log | grep -q '^SIGNOFF PASS'
 
-signoff-plane_off:
-	@mkdir -p build
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_plane_off.log 2>&1; \
-	    status=$$?; tail -25 build/signoff_plane_off.log; test $$status -eq 0 && tail -1 build/signoff_plane_off.log | grep -q '^SIGNOFF PASS'
-
 # The floorplan, scan and Vt targets on the routed layouts of both levels
 check-final: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def
 	$(call CHECK_CMD,mmtp_tile,$(TILE),final)
 	$(call CHECK_CMD,mmtp,$(TOP),final)
 
 # Every level from its sources to GDS, sign-off's whole run at each level,
-# then the project's checks, and the same for the plane-off ECO. Each step
-# runs in a make of its own with its log in build/signoff_logs, and the
-# summary gives one verdict line a step. A step's label may hold an
+# then the project's checks. Each step runs in a make of its own with its
+# log in build/signoff_logs, and the summary gives one verdict line a step. A step's label may hold an
 # apostrophe: it is escaped for the shell's single quotes.
 SIGNOFF_SUMMARY := build/signoff_summary.txt
 SIGNOFF_LOGS    := build/signoff_logs
@@ -383,19 +302,6 @@ signoff:
 	$(call signoff_step,latency report,latency-report)
 	$(call signoff_step,hand-off views of both levels,handoff)
 	$(call signoff_step,view accuracy against flat timing,view-accuracy)
-	$(call signoff_step,plane-off ECO of the top to GDS,eco)
-	$(call signoff_step,routed targets of the ECO's top,eco-check-final)
-	$(call signoff_step,sign-off of mmtp_plane_off,signoff-plane_off)
-	$(call signoff_step,ECO: flat timing and road-loop report,eco-road-loop-report)
-	$(call signoff_step,ECO: flat timing verdicts,eco-flat-timing-verdicts)
-	$(call signoff_step,ECO: scan shift of mmtp,eco-scan-sim)
-	$(call signoff_step,ECO: four-state reset,eco-xstate)
-	$(call signoff_step,ECO: clock and enable probes,eco-probes)
-	$(call signoff_step,ECO: equivalence of mmtp,eco-equiv)
-	$(call signoff_step,ECO: latency report,eco-latency-report)
-	$(call signoff_step,ECO: hand-off views,eco-handoff)
-	$(call signoff_step,ECO: LEF equal to release 1.1's,eco-lef)
-	$(call signoff_step,ECO: view accuracy against flat timing,eco-view-accuracy)
 	@date -u '+ended   %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -568,14 +474,7 @@ equiv-top: $(CHECKS)/netlist/mmtp_functional.v
 # Pictures for the documents
 # ============================================================================
 # Smaller copies of the final layouts, committed under doc/images.
-.PHONY: images eco-images
-
-# The ECO's top, and its new cells marked on the floorplan
-eco-images: $(ECO)/final/mmtp.def $(ECO)/eco/mmtp.odb $(TILE)/views/mmtp_tile.lef flow/eco_picture.py
-	$(call logged,PICTURE_WIDTH=1600 PICTURE_OUT=doc/images/mmtp_plane_off_final.png $(call PICTURE_CMD,mmtp,$(ECO),final),\
-	    $(ECO)/logs/picture_doc.log)
-	$(PYTHON) flow/eco_picture.py --def $(ECO)/final/mmtp.def --cells $(ECO)/reports/eco_plane_off.txt \
-	    --tile-lef $(TILE)/views/mmtp_tile.lef --sram-lef $(SRAM_LEF) --out doc/images/mmtp_plane_off_cells.png
+.PHONY: images
 
 images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_tile.lef
 	$(call logged,PICTURE_WIDTH=1200 PICTURE_OUT=doc/images/mmtp_tile_final.png $(call PICTURE_CMD,mmtp_tile,$(TILE),final),$(TILE)/logs/picture_doc.log)
@@ -589,7 +488,7 @@ images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_til
 # left out of that state, so that one written first does not mark the next.
 .PHONY: reports road-loop-report latency-report
 
-GENERATED_RECORDS := runs/road_loop.rst runs/latency.rst runs/road_loop_plane_off.rst runs/latency_plane_off.rst
+GENERATED_RECORDS := runs/road_loop.rst runs/latency.rst
 REPORT_COMMIT = $(shell git rev-parse --short HEAD)
 REPORT_TREE   = $(if $(shell git diff --quiet HEAD -- . $(addprefix ':!',$(GENERATED_RECORDS)) || echo changed; \
                     git ls-files --others --exclude-standard),modified,clean)
@@ -718,182 +617,3 @@ view-accuracy:
 $(VIEW_ACCURACY)/%.txt: $(call handoff_views,mmtp_tile) $(call handoff_views,mmtp) $(FLAT_SPEF) checks/view_accuracy.tcl
 	$(call logged,$(call ACCURACY_CMD,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@),\
 	    $(VIEW_ACCURACY)/logs/$*.log)
-
-# ============================================================================
-# Project checks of the plane-off ECO
-# ============================================================================
-# The same checks on release 1.2: the ECO's routed top with release 1.1's
-# tile, against the patched sources. Each writes to folders of its own, so
-# that release 1.1's results stand beside them.
-ECO_CHECKS  := $(CHECKS)/plane_off
-ECO_HANDOFF := build/handoff_plane_off
-ECO_CONFIG  := signoff/mmtp_plane_off.toml
-ECO_NETLIST := $(ECO_CHECKS)/netlist/mmtp.v
-
-.PHONY: eco-checks eco-check-final eco-scan-sim eco-xstate eco-equiv eco-probes eco-flat-timing
-.PHONY: eco-flat-timing-verdicts eco-road-loop-report eco-latency-report eco-handoff eco-lef eco-view-accuracy
-
-eco-checks: eco-check-final eco-scan-sim eco-xstate eco-equiv eco-probes eco-road-loop-report eco-flat-timing-verdicts \
-    eco-latency-report eco-handoff eco-lef eco-view-accuracy
-
-eco-check-final: $(ECO)/final/mmtp.def
-	$(call CHECK_CMD,mmtp,$(ECO),final)
-
-$(ECO_NETLIST) $(ECO_CHECKS)/netlist/mmtp_functional.v &: $(ECO)/final/mmtp.def checks/layout_netlist.tcl
-	$(call logged,DESIGN=mmtp LAYOUT_DEF=$< TILE_VIEWS=$(TILE)/views NETLIST_OUT=$(ECO_NETLIST) \
-	    FUNCTIONAL_OUT=$(ECO_CHECKS)/netlist/mmtp_functional.v openroad -threads $(CHECK_THREADS) -exit \
-	    checks/layout_netlist.tcl,$(ECO_CHECKS)/logs/netlist.log)
-
-# ----------------------------------------------------------------------------
-# Scan shift, reset and equivalence
-# ----------------------------------------------------------------------------
-eco-scan-sim: $(TILE_NETLIST) $(ECO_NETLIST) $(CELL_MODELS) $(ECO_SRC)/design.json
-	$(call logged,$(call sim_netlist,$(CELL_MODELS),$(ECO_SRC)/rtl/mmtp_pkg.sv $(ECO_SRC)/model/mmtp_model.sv \
-	    tb/models/fakeram7_256x32.sv $(TILE_NETLIST) $(ECO_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,MMTP_TOP,\
-	    +chains=$(ECO)/reports/scan_chains.txt +tile_chains=$(TILE)/reports/scan_chains.txt),$(ECO_CHECKS)/logs/scan_shift.log)
-	@grep "^scan shift: passed" $(ECO_CHECKS)/logs/scan_shift.log
-
-ECO_XSTATE_RUNS := $(addprefix eco-,$(XSTATE_RUNS))
-
-eco-xstate: $(ECO_XSTATE_RUNS)
-
-$(ECO_XSTATE_RUNS): eco-xstate-%: $(ECO_SRC)/design.json
-	$(call logged,$(call sim_rtl,$(ECO_RTL) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv checks/xstate_tb.sv,\
-	    xstate_tb,$*),$(ECO_CHECKS)/logs/xstate_$*.log)
-	@grep -E "^(core reset|x check)" $(ECO_CHECKS)/logs/xstate_$*.log
-
-# The proof takes the patched RTL in place of release 1.1's.
-ECO_EQUIV = $(call equiv_run,mmtp,$(1),$(ECO_CHECKS)/equiv,core_clk ctrl_clk,mmtp_tile,$(EQUIV_BUDGET_TOP),$(2))
-
-eco-equiv: RTL := $(ECO_RTL)
-eco-equiv: $(ECO_CHECKS)/netlist/mmtp_functional.v $(ECO_SRC)/design.json
-	$(call logged,$(call ECO_EQUIV,$<,$(ECO_CHECKS)/equiv_mmtp.txt),$(ECO_CHECKS)/logs/equiv.log)
-	@grep -E "^(time|verdict)" $(ECO_CHECKS)/equiv_mmtp.txt
-
-# ----------------------------------------------------------------------------
-# Probes and latency on the patched bench
-# ----------------------------------------------------------------------------
-ECO_BENCH_RUNS  = $(shell $(LATENCY_CMD) runs $(ECO_CONFIG))
-ECO_BENCH_FILES = $(shell $(LATENCY_CMD) files $(ECO_CONFIG))
-ECO_BENCH_TOP   = $(shell $(LATENCY_CMD) top $(ECO_CONFIG))
-
-eco-probes: eco-sources
-	@rm -rf $(ECO_CHECKS)/probes
-	$(MAKE) --no-print-directory -j3 SIM_THREADS=1 $(foreach run,$(ECO_BENCH_RUNS),$(ECO_CHECKS)/probes/$(run).log)
-
-$(ECO_CHECKS)/probes/%.log:
-	$(call logged,$(call sim_rtl,$(ECO_BENCH_FILES),$(ECO_BENCH_TOP),1) -DMMTP_PROBES \
-	    $$($(LATENCY_CMD) plusargs $(ECO_CONFIG) $*),$@.run)
-	@grep -q "^BENCH PASS" $@.run && grep -q "^probes:" $@.run || { tail -20 $@.run; exit 1; }
-	@grep "^probes:" $@.run | sed 's/^/$*: /'
-	@mv $@.run $@
-
-eco-latency-report: eco-sources
-	@rm -rf $(ECO_CHECKS)/bench
-	-@$(MAKE) --no-print-directory -k -j3 SIM_THREADS=1 $(foreach run,$(ECO_BENCH_RUNS),$(ECO_CHECKS)/bench/$(run).log)
-	$(LATENCY_CMD) report $(ECO_CONFIG) --logs $(ECO_CHECKS)/bench $(REPORT_ARGS) --release "release 1.2" \
-	    --out runs/latency_plane_off.rst
-
-$(ECO_CHECKS)/bench/%.log:
-	@mkdir -p $(@D)
-	@echo "  $@"
-	@$(call sim_rtl,$(ECO_BENCH_FILES),$(ECO_BENCH_TOP),1) $$($(LATENCY_CMD) plusargs $(ECO_CONFIG) $*) \
-	    > $@ 2>&1; echo $$? > $(@D)/$*.status
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# The top's views are written from the ECO's layout, and the tile's are
-# release 1.1's.
-ECO_VIEW_CMD = $(call LAYOUT_ENV,mmtp,$(ECO)) VIEW_DIR=$(ECO_HANDOFF)/mmtp VIEW=$(1) $(PNR_CMD) flow/mmtp_abstract.tcl
-
-eco-handoff: $(call handoff_views,mmtp_tile) $(subst $(HANDOFF),$(ECO_HANDOFF),$(call handoff_views,mmtp_tile) \
-        $(call handoff_views,mmtp)) checks/handoff_views.py
-	$(PYTHON) checks/handoff_views.py --corners $(CORNERS) --modes $(HANDOFF_MODES) \
-	    --level mmtp_tile $(ECO_HANDOFF)/mmtp_tile $(TILE)/final/mmtp_tile.def \
-	    --level mmtp $(ECO_HANDOFF)/mmtp $(ECO)/final/mmtp.def
-
-$(ECO_HANDOFF)/mmtp_tile/%: $(HANDOFF)/mmtp_tile/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/mmtp/inputs.sha256: $(ECO)/final/mmtp.odb $(TILE_VIEWS) $(TOP_FLOW) constraints/mmtp_shift.sdc \
-        flow/mmtp_abstract.tcl FORCE
-	$(call stamp)
-
-$(ECO_HANDOFF)/mmtp/mmtp.gds: $(ECO)/final/mmtp.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/mmtp/mmtp.spef: $(ECO)/final/mmtp.odb
-	@mkdir -p $(@D)
-	cp $(ECO)/final/mmtp.spef $@
-
-$(ECO_HANDOFF)/mmtp/mmtp.v $(ECO_HANDOFF)/mmtp/mmtp_physical.v &: $(ECO_HANDOFF)/mmtp/inputs.sha256
-	$(call logged,$(call ECO_VIEW_CMD,netlist),$(ECO_HANDOFF)/logs/mmtp_netlist.log)
-
-$(ECO_HANDOFF)/mmtp/mmtp_%.sdc: $(ECO_HANDOFF)/mmtp/inputs.sha256
-	$(call logged,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	    $(call ECO_VIEW_CMD,sdc),$(ECO_HANDOFF)/logs/mmtp_$*.log)
-
-$(ECO_HANDOFF)/mmtp/mmtp.lef: $(ECO_HANDOFF)/mmtp/inputs.sha256
-	$(call logged,$(call ECO_VIEW_CMD,lef),$(ECO_HANDOFF)/logs/mmtp_lef.log)
-
-$(ECO_HANDOFF)/mmtp/mmtp_%.lib: $(ECO_HANDOFF)/mmtp/inputs.sha256
-	$(call logged,$(call ECO_VIEW_CMD,$*),$(ECO_HANDOFF)/logs/mmtp_$*.log)
-
-# The chip keeps release 1.1's floorplan, so the ECO's LEF must equal it.
-eco-lef: $(ECO_HANDOFF)/mmtp/mmtp.lef $(HANDOFF)/mmtp/mmtp.lef
-	cmp $^ && echo "LEF of release 1.2 equals release 1.1's"
-
-# ----------------------------------------------------------------------------
-# Flat timing and view accuracy
-# ----------------------------------------------------------------------------
-ECO_FLAT_SPEF  := $(ECO_CHECKS)/flat_spef/mmtp_flat.spef
-ECO_FLAT_PARTS := $(ECO_CHECKS)/flat_spef/mmtp_flat_parts.tsv
-
-$(ECO_FLAT_SPEF) $(ECO_FLAT_PARTS) &: $(ECO)/final/mmtp.odb $(TILE)/final/mmtp_tile.odb checks/stitch_spef.py
-	$(call logged,$(PYTHON) checks/stitch_spef.py --top $(ECO)/final/mmtp.spef --tile $(TILE)/final/mmtp_tile.spef \
-	    --cell mmtp_tile --out $(ECO_FLAT_SPEF) --parts $(ECO_FLAT_PARTS),$(ECO_CHECKS)/logs/stitch_spef.log)
-
-ECO_FLAT_CMD = CORNER=$(1) SDC=$(ECO_HANDOFF)/mmtp/mmtp_func_$(1).sdc \
-    TOP_NETLIST=$(ECO_NETLIST) TILE_NETLIST=$(TILE_NETLIST) FLAT_SPEF=$(ECO_FLAT_SPEF) FLAT_PARTS=$(ECO_FLAT_PARTS) \
-    REPORT=$(ECO_CHECKS)/flat_timing_$(1).txt sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl
-
-eco-flat-timing: eco-flat-timing-SS eco-flat-timing-FF
-
-eco-flat-timing-SS eco-flat-timing-FF: eco-flat-timing-%: $(TILE_NETLIST) $(ECO_NETLIST) $(ECO_FLAT_SPEF) $(ECO_FLAT_PARTS) \
-        $(ECO_HANDOFF)/mmtp/mmtp_func_%.sdc
-	$(call logged,$(call ECO_FLAT_CMD,$*),$(ECO_CHECKS)/logs/flat_timing_$*.log)
-	@grep -E "^(PASS|FAIL)" $(ECO_CHECKS)/flat_timing_$*.txt
-
-ECO_ROAD_LOOP_REPORTS := $(ECO_CHECKS)/flat_timing_SS.txt $(ECO_CHECKS)/flat_timing_FF.txt
-
-eco-road-loop-report:
-	@rm -f $(ECO_ROAD_LOOP_REPORTS)
-	-@$(MAKE) --no-print-directory -k eco-flat-timing
-	$(PYTHON) checks/road_loop_report.py --reports $(ECO_ROAD_LOOP_REPORTS) $(REPORT_ARGS) --release "release 1.2" \
-	    --out runs/road_loop_plane_off.rst
-
-eco-flat-timing-verdicts:
-	@for report in $(ECO_ROAD_LOOP_REPORTS); do \
-	    test -s $$report || { echo "FAIL  no report $$report"; exit 1; }; \
-	    grep -E "^(PASS|FAIL)" $$report; \
-	    grep -q "^PASS" $$report && ! grep -q "^FAIL" $$report || exit 1; \
-	done
-
-ECO_ACCURACY := $(ECO_CHECKS)/view_accuracy
-
-ECO_ACCURACY_CMD = PART=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(ECO_HANDOFF) FLAT_SPEF=$(ECO_FLAT_SPEF) OUT=$(4) \
-    sta -no_init -no_splash -threads 1 -exit checks/view_accuracy.tcl
-
-eco-view-accuracy:
-	$(MAKE) --no-print-directory -j$(ACCURACY_JOBS) \
-	    $(foreach corner,SS FF,$(foreach part,$(ACCURACY_PARTS),$(ECO_ACCURACY)/$(part)_$(corner).txt))
-	$(call logged,$(call ECO_ACCURACY_CMD,table,,,$(ECO_ACCURACY)/view_accuracy.txt),$(ECO_ACCURACY)/logs/table.log)
-	@cat $(ECO_ACCURACY)/view_accuracy.txt
-
-$(ECO_ACCURACY)/%.txt: $(subst $(HANDOFF),$(ECO_HANDOFF),$(call handoff_views,mmtp_tile) $(call handoff_views,mmtp)) \
-        $(ECO_FLAT_SPEF) checks/view_accuracy.tcl
-	$(call logged,$(call ECO_ACCURACY_CMD,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@),\
-	    $(ECO_ACCURACY)/logs/$*.log)

@@ -97,6 +97,8 @@ module mmtp
   logic [16*NUM_LANES-1:0]           relay_invz;
   logic [THR_BITS-1:0]               thr_h;
   logic [THR_BITS-1:0]               thr_s;
+  logic [NUM_LANES-1:0]              plane_off;
+  logic [NUM_LANES-1:0]              relay_off;
   logic [NUM_TABLES-1:0]             fit_read;
   logic [8*NUM_TABLES-1:0]           fit_addr;
   logic [32*NUM_TABLES-1:0]          table_rdata;
@@ -133,6 +135,7 @@ module mmtp
     .plane_invz        (plane_invz),
     .thr_h             (thr_h),
     .thr_s             (thr_s),
+    .plane_off         (plane_off),
     .fit_read          (fit_read),
     .fit_addr          (fit_addr),
     .table_rdata       (table_rdata)
@@ -147,6 +150,14 @@ module mmtp
   logic                              ingest_close;
   logic [XING_BITS-1:0]              ingest_xing;
 
+  // The plane-off bits come from the register bus at the far end of the
+  // block and are relayed once beside the valid gates.
+  mmtp_relay #(.WIDTH(NUM_LANES)) u_plane_off_relay (
+    .clk               (core_clk),
+    .in_value          (plane_off),
+    .out_value         (relay_off)
+  );
+
   mmtp_ingest u_ingest (
     .core_clk          (core_clk),
     .reset_n           (core_reset_port_n),
@@ -154,6 +165,7 @@ module mmtp
     .hit_strip         (hit_strip),
     .hit_bc_strobe     (hit_bc_strobe),
     .hit_bc_id         (hit_bc_id[XING_BITS-1:0]),
+    .plane_off         (relay_off),
     .lane_valid        (ingest_valid),
     .lane_strip        (ingest_strip),
     .close             (ingest_close),

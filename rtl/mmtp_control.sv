@@ -42,6 +42,7 @@ module mmtp_control
   output logic [16*NUM_LANES-1:0]   plane_invz,
   output logic [THR_BITS-1:0]       thr_h,
   output logic [THR_BITS-1:0]       thr_s,
+  output logic [NUM_LANES-1:0]      plane_off,
 
   // Fit tables
   input  logic [NUM_TABLES-1:0]     fit_read,
@@ -131,6 +132,7 @@ module mmtp_control
     .ev_range_drops    (ev_range_drops),
     .thr_h             (thr_h),
     .thr_s             (thr_s),
+    .plane_off         (plane_off),
     .plane_align       (plane_align),
     .plane_stereo      (plane_stereo),
     .plane_invz        (plane_invz)

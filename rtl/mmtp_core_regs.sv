@@ -24,6 +24,7 @@ module mmtp_core_regs
   // Settings
   output logic [THR_BITS-1:0]        thr_h,
   output logic [THR_BITS-1:0]        thr_s,
+  output logic [NUM_LANES-1:0]       plane_off,
   output logic [14*NUM_LANES-1:0]    plane_align,
   output logic [14*NUM_LANES-1:0]    plane_stereo,
   output logic [16*NUM_LANES-1:0]    plane_invz
@@ -83,21 +84,25 @@ module mmtp_core_regs
   // --------------------------------------------------------------------------
   // Threshold
   // --------------------------------------------------------------------------
-  logic [THR_BITS-1:0] thr_h_q;
-  logic [THR_BITS-1:0] thr_s_q;
+  logic [THR_BITS-1:0]  thr_h_q;
+  logic [THR_BITS-1:0]  thr_s_q;
+  logic [NUM_LANES-1:0] plane_off_q;
 
   always_ff @(posedge core_clk) begin
     if (!reset_q) begin
-      thr_h_q <= 3'd3;
-      thr_s_q <= 3'd3;
+      thr_h_q     <= 3'd3;
+      thr_s_q     <= 3'd3;
+      plane_off_q <= '0;
     end else if (write_en && thresh_sel) begin
-      thr_h_q <= wdata[2:0];
-      thr_s_q <= wdata[6:4];
+      thr_h_q     <= wdata[2:0];
+      thr_s_q     <= wdata[6:4];
+      plane_off_q <= wdata[15:8];
     end
   end
 
-  assign thr_h = thr_h_q;
-  assign thr_s = thr_s_q;
+  assign thr_h     = thr_h_q;
+  assign thr_s     = thr_s_q;
+  assign plane_off = plane_off_q;
 
   // --------------------------------------------------------------------------
   // Plane registers
@@ -183,7 +188,7 @@ module mmtp_core_regs
   always_comb begin
     rdata = '0;
     rdata |= {32{id_sel}} & ID_VALUE;
-    rdata |= {32{thresh_sel}} & {25'd0, thr_s_q, 1'b0, thr_h_q};
+    rdata |= {32{thresh_sel}} & {16'd0, plane_off_q, 1'b0, thr_s_q, 1'b0, thr_h_q};
     for (int k = 0; k < NUM_COUNTERS; k++) begin
       rdata |= {32{count_sel[k]}} & {16'd0, count_q[k]};
     end

@@ -14,6 +14,7 @@ module mmtp_ingest
   input  logic [NUM_LANES*STRIP_BITS-1:0]  hit_strip,
   input  logic                             hit_bc_strobe,
   input  logic [XING_BITS-1:0]             hit_bc_id,
+  input  logic [NUM_LANES-1:0]             plane_off,
 
   output logic [NUM_LANES-1:0]             lane_valid,
   output logic [NUM_LANES*STRIP_BITS-1:0]  lane_strip,
@@ -45,11 +46,12 @@ module mmtp_ingest
 
   // reset_n was sampled at the same edge as the port registers, so it
   // qualifies them directly. The hits of that edge are dropped in reset
-  // without being counted.
+  // without being counted. A plane that is switched off loses its hits here,
+  // ahead of the window and the counters.
   logic [NUM_LANES-1:0]  taken;
   logic                  strobe;
 
-  assign taken  = port_valid & {NUM_LANES{reset_n}};
+  assign taken  = port_valid & ~plane_off & {NUM_LANES{reset_n}};
   assign strobe = port_strobe & reset_n;
 
   // --------------------------------------------------------------------------
