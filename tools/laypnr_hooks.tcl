@@ -34,6 +34,19 @@ proc hook_routed_repair {} {
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
 
+# Sizing prices power as well as area, from the design's own activity
+# estimate, for the power recovery that follows.
+proc hook_power_pricing {} {
+    set_opt_config -spend_slack 1 -area_per_power 2
+}
+
+# Routing, extraction and repair after power recovery, down to the recovery
+# margin
+proc hook_power_recovery {} {
+    repair_routed_timing -setup_margin $::recover_setup_margin -hold_margin $::hold_margin \
+        -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}
+
 # The router's own check and a trace of the wiring on the filled layout
 proc hook_final_checks {} {
     set markers_file $::report_dir/final_violations.rpt

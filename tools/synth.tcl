@@ -45,8 +45,11 @@ set_design_rules -same_polarity
 # Design
 # ----------------------------------------------------------------------------
 # Kept modules give every gate of theirs a name with the module's path, which
-# the layout's region fences select by.
-if {[llength [env_list SYNTH_KEEP]]} { set_keep_hierarchy {*}[env_list SYNTH_KEEP] }
+# the layout's region fences select by. They are built in place, so that no
+# gate serves two of them: a reset inverter shared by the control block and
+# the ingest took the control's name, was fenced into the west strip, and
+# sent the ingest's reset across the die and back (-69.7 ps at SS).
+if {[llength [env_list SYNTH_KEEP]]} { set_keep_hierarchy -in_place {*}[env_list SYNTH_KEEP] }
 
 set boxes {}
 foreach module [env_list SYNTH_BLACKBOX] { lappend boxes -blackbox $module }
