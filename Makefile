@@ -66,8 +66,8 @@ $(1)/$(3)/$(2).odb $(1)/$(3)/$(2).def &: $(1)/$(3)/inputs.sha256
 endef
 
 .PHONY: all place route final gds views tile top check check-tile check-top clean-tile clean-top FORCE
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-views tile-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-recover tile-final tile-gds tile-views tile-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-recover top-final top-gds
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -92,6 +92,7 @@ tile-cts:       $(TILE)/cts/mmtp_tile.odb
 tile-groute:    $(TILE)/groute/mmtp_tile.odb
 tile-route:     $(TILE)/route/mmtp_tile.odb
 tile-eco:       $(TILE)/eco/mmtp_tile.odb
+tile-recover:   $(TILE)/recover/mmtp_tile.odb
 tile-final:     $(TILE)/final/mmtp_tile.odb $(TILE)/final/mmtp_tile.png
 tile-gds:       $(TILE)/final/mmtp_tile.gds tile-final
 tile-views:     $(TILE_VIEWS)
@@ -125,7 +126,8 @@ $(eval $(call layout_stage,$(TILE),mmtp_tile,cts,place,flow/mmtp_tile_cts.tcl,$(
 $(eval $(call layout_stage,$(TILE),mmtp_tile,groute,cts,flow/groute.tcl,$(TILE_FLOW) flow/clock_figures.tcl))
 $(eval $(call layout_stage,$(TILE),mmtp_tile,route,groute,flow/route.tcl,$(TILE_FLOW)))
 $(eval $(call layout_stage,$(TILE),mmtp_tile,eco,route,flow/eco.tcl,$(TILE_FLOW) flow/clock_figures.tcl))
-$(eval $(call layout_stage,$(TILE),mmtp_tile,final,eco,flow/final.tcl,$(TILE_FLOW) flow/clock_figures.tcl))
+$(eval $(call layout_stage,$(TILE),mmtp_tile,recover,eco,flow/recover.tcl,$(TILE_FLOW) flow/clock_figures.tcl))
+$(eval $(call layout_stage,$(TILE),mmtp_tile,final,recover,flow/final.tcl,$(TILE_FLOW) flow/clock_figures.tcl))
 
 $(TILE)/final/mmtp_tile.gds: $(TILE)/final/mmtp_tile.def flow/stream_gds.py
 	$(call logged,$(STREAM_CMD) --def $< --lef $(CELL_LEFS) --gds $(CELL_GDS) --out $@,$(TILE)/logs/gds.log)
@@ -154,6 +156,7 @@ top-cts:       $(TOP)/cts/mmtp.odb
 top-groute:    $(TOP)/groute/mmtp.odb
 top-route:     $(TOP)/route/mmtp.odb
 top-eco:       $(TOP)/eco/mmtp.odb
+top-recover:   $(TOP)/recover/mmtp.odb
 top-final:     $(TOP)/final/mmtp.odb $(TOP)/final/mmtp.png
 top-gds:       $(TOP)/final/mmtp.gds top-final
 
@@ -179,11 +182,13 @@ $(TOP)/place/inputs.sha256: $(TOP)/floorplan/mmtp.odb $(TILE_VIEWS) $(TOP_FLOW) 
 $(TOP)/place/mmtp.odb $(TOP)/place/mmtp.def &: $(TOP)/place/inputs.sha256
 	$(call logged,$(call LAYOUT_ENV,mmtp,$(TOP)) $(PNR_CMD) flow/place.tcl,$(TOP)/logs/place.log)
 
-$(eval $(call layout_stage,$(TOP),mmtp,cts,place,flow/mmtp_cts.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl flow/mmtp_clocks.tcl))
+$(eval $(call layout_stage,$(TOP),mmtp,cts,place,flow/mmtp_cts.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl flow/mmtp_clocks.tcl \
+    flow/mmtp_clock_trunk.tcl))
 $(eval $(call layout_stage,$(TOP),mmtp,groute,cts,flow/groute.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl))
 $(eval $(call layout_stage,$(TOP),mmtp,route,groute,flow/route.tcl,$(TILE_VIEWS) $(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),mmtp,eco,route,flow/eco.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl flow/mmtp_clocks.tcl))
-$(eval $(call layout_stage,$(TOP),mmtp,final,eco,flow/final.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl))
+$(eval $(call layout_stage,$(TOP),mmtp,recover,eco,flow/recover.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl))
+$(eval $(call layout_stage,$(TOP),mmtp,final,recover,flow/final.tcl,$(TILE_VIEWS) $(TOP_FLOW) flow/clock_figures.tcl))
 
 # The kit ships no layout of the SRAM, which stays an empty cell.
 $(TOP)/final/mmtp.gds: $(TOP)/final/mmtp.def $(TILE)/final/mmtp_tile.gds $(TILE)/views/mmtp_tile.lef flow/stream_gds.py

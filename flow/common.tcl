@@ -275,6 +275,38 @@ proc open_layout_stage {stage} {
     }
 }
 
+# Each clock gate goes to the centroid of the clock pins that it drives, and
+# the placement is legalized around it.
+proc place_clock_gates {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {!$count} continue
+        set master [$inst getMaster]
+        set x [expr {round($sum_x / $count - [$master getWidth] / 2)}]
+        set y [expr {round($sum_y / $count - [$master getHeight] / 2)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    detailed_placement
+    check_placement
+    puts "clock gates moved to their registers' centroid: $moved"
+}
+
 # Setup is repaired at the slow corner and hold at the fast one.
 proc repair_after_tree {setup_margin} {
     global hold_margin

@@ -8,7 +8,7 @@ source flow/${design}_settings.tcl
 
 # The final figures are also read at TT, for the integration notes.
 set layout_corners [list $setup_corner TT $hold_corner]
-open_layout_stage eco
+open_layout_stage recover
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -9,16 +9,16 @@ set supply_nets  {POWER VDD GROUND VSS}
 # it by construction. Scan inputs float from the flop swap until placement
 # stitches the chains, so endpoints are counted from placement on.
 set gate_stages {
-    unconstrained-endpoints {place cts groute route eco final}
-    unmatched-constraints   {floorplan place cts groute route eco final}
-    illegal-macros          {floorplan place cts groute route eco final}
-    unconnected-supply      {floorplan place cts groute route eco final}
-    open-nets               {route eco final}
+    unconstrained-endpoints {place cts groute route eco recover final}
+    unmatched-constraints   {floorplan place cts groute route eco recover final}
+    illegal-macros          {floorplan place cts groute route eco recover final}
+    unconnected-supply      {floorplan place cts groute route eco recover final}
+    open-nets               {route eco recover final}
     router-markers          {route eco final}
-    slack                   {eco final}
+    slack                   {eco recover final}
 }
 
-set gate_key_pattern {^flow-[a-z0-9_]+-(floorplan|place|cts|groute|route|eco|final|\*)-(unconstrained-endpoints-(func|shift)|unmatched-constraints|illegal-macros|unconnected-supply|open-nets|router-markers|(setup|hold)-slack-[A-Za-z0-9_]+)$}
+set gate_key_pattern {^flow-[a-z0-9_]+-(floorplan|place|cts|groute|route|eco|recover|final|\*)-(unconstrained-endpoints-(func|shift)|unmatched-constraints|illegal-macros|unconnected-supply|open-nets|router-markers|(setup|hold)-slack-[A-Za-z0-9_]+)$}
 
 proc gate_applies {gate stage} { expr {$stage in [dict get $::gate_stages $gate]} }
 
@@ -275,7 +275,7 @@ proc marker_count {report} {
 # the stage's input database is left from an earlier run, and is not read.
 proc router_markers {stage} {
     global report_dir build_dir design
-    set input [dict get {route groute eco route final eco} $stage]
+    set input [dict get {route groute eco route final recover} $stage]
     set since [file mtime $build_dir/$input/$design.odb]
     switch $stage {
         route { set report $report_dir/route_drc.rpt }
@@ -420,7 +420,7 @@ proc gate_line {key figure verdict note} { format "%-52s %10s  %-8s %s" $key $fi
 
 proc check_gates {stage} {
     global design report_dir
-    if {$stage ni {floorplan place cts groute route eco final}} { error "no gates for stage $stage" }
+    if {$stage ni {floorplan place cts groute route eco recover final}} { error "no gates for stage $stage" }
     set lines {}
     set details {}
     set failed 0

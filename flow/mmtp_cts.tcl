@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/clock_figures.tcl
 source flow/mmtp_clocks.tcl
+source flow/mmtp_clock_trunk.tcl
 source flow/mmtp_settings.tcl
 
 open_layout_stage place
@@ -25,10 +26,15 @@ foreach sram $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Core trunk to the tiles
+# ----------------------------------------------------------------------------
+build_core_trunk
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The core tree balances the tile pins with each tile's own insertion from
-# its timing view against the top's registers.
+# The core tree balances the top's registers against the tile pins behind
+# the trunk, with each tile's own insertion from its timing view.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[run_hook clock_tree_options]
 report_cts -out_file $report_dir/cts_tree.rpt
@@ -123,6 +129,13 @@ dict for {buffer entry} $sram_leaves {
     replace_cell [get_cells $buffer] $best_master
     puts [format "%s: %s, %.1f ps from its leaf's registers" $buffer $best_master $best_offset]
 }
+
+# ----------------------------------------------------------------------------
+# Trunk root
+# ----------------------------------------------------------------------------
+read_tree_constraints
+estimate_parasitics -placement
+trim_core_trunk $layout_corners {estimate_parasitics -placement}
 
 # ----------------------------------------------------------------------------
 # Control tree delay

@@ -122,11 +122,25 @@ set setup_margin  0
 # Clock trees
 # ----------------------------------------------------------------------------
 # The platform prices clock wires at 51 ohm/um, while the trunks run on M5
-# to M7 at 12 to 19 ohm/um, so the trees are sized with M5's values.
+# to M7 at 12 to 19 ohm/um, so the trees are sized with M5's values. The
+# buffers are SLVT, as in the tile.
 set clock_wire_layer  M5
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit  25
+
+# Trunk to the tile clock pins. Every level of the trunk takes the full cell
+# where a node has two children and the half cell where it has one, and the
+# column nodes take the full cell for four tile pins and the half cell for
+# two. The root sits this far west of the core_clk pin, and takes the cell
+# of the list that brings the tile registers nearest the top's own.
+set trunk_tile_master   mmtp_tile
+set trunk_root_cell     BUFx12f_ASAP7_75t_SL
+set trunk_root_cells    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set trunk_full_cell     BUFx16f_ASAP7_75t_SL
+set trunk_half_cell     BUFx8_ASAP7_75t_SL
+set trunk_column_cells  {BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set trunk_root_offset   3.0
 
 # SRAM clock pins join the register tree after it is built.
 set sram_clock_pin clk
@@ -153,3 +167,9 @@ set hold_margin       11
 # Sign-off read the reset path into the SRAM enables 12 ps worse than the
 # layout did, so the routed repair keeps 15 ps in hand.
 set route_setup_margin 15
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# Setup slack above the floor of 20 ps is given to power.
+set recover_setup_margin 20

@@ -11,8 +11,12 @@ open_layout_stage place
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# One tree from core_clk, with every road and rank clock gate on it.
+# One tree from core_clk, with every road and rank clock gate on it. The
+# gates first move to the centroid of their registers.
+place_clock_gates
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[run_hook clock_tree_options]
 report_cts -out_file $report_dir/cts_tree.rpt
 

@@ -1,0 +1,70 @@
+# ============================================================================
+# recover.tcl : power recovery on the routed layout
+# ============================================================================
+
+source flow/common.tcl
+source flow/clock_figures.tcl
+source flow/${design}_settings.tcl
+
+open_layout_stage eco
+read_parasitics $build_dir/eco/$design.spef
+set block [ord::get_db_block]
+
+proc hold_buffer_names {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} continue
+        $inst getName
+    }
+}
+
+proc recovery_line {label} {
+    puts [format "%-24s setup %7.1f ps  hold %7.1f ps  hold buffers %5d  cells %6d" $label \
+        [worst_slack -max] [worst_slack -min] [llength [hold_buffer_names]] [llength [[ord::get_db_block] getInsts]]]
+}
+recovery_line routed
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+# The hold buffers of the earlier repairs are taken out. The repair below
+# puts back only those that the routed clock tree still needs.
+set hold_cells [hold_buffer_names]
+if {[llength $hold_cells]} { remove_buffers {*}$hold_cells }
+puts "hold buffers removed: [llength $hold_cells]"
+
+# ----------------------------------------------------------------------------
+# Sizes and threshold voltages
+# ----------------------------------------------------------------------------
+# Cells on paths with slack are made smaller or moved to a higher threshold
+# voltage, down to the recovery margin. The margin keeps the road loop above
+# its target with room for the views.
+run_hook power_pricing
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+recovery_line "sizes recovered"
+
+# ----------------------------------------------------------------------------
+# Routing and repair
+# ----------------------------------------------------------------------------
+# The changed nets are routed and extracted again, and hold is repaired,
+# round by round.
+run_hook power_recovery
+read_tree_constraints
+recovery_line recovered
+
+# ----------------------------------------------------------------------------
+# Save and report
+# ----------------------------------------------------------------------------
+save_stage recover
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/recover/$design.spef
+write_spef $spef
+read_parasitics $spef
+recovery_line extracted
+report_stage recover
+report_clock_figures recover $layout_corners
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+source flow/gates.tcl
+check_gates recover
