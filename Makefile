@@ -307,6 +307,8 @@ signoff:
 	$(call signoff_step,latency report,latency-report)
 	$(call signoff_step,hand-off views of both levels,handoff)
 	$(call signoff_step,view accuracy against flat timing,view-accuracy)
+	$(call signoff_step,LEF size and pins of release 1.2,lef-check)
+	$(call signoff_step,core clock report,clock-report)
 	@date -u '+ended   %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -387,6 +389,9 @@ flat-timing-verdicts:
 	    grep -E "^(PASS|FAIL)" $$report; \
 	    grep -q "^PASS" $$report && ! grep -q "^FAIL" $$report || exit 1; \
 	done
+
+# The core clock report and the picture of the top's clock tree
+include checks/clock.mk
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -597,6 +602,14 @@ $(HANDOFF)/mmtp/mmtp.lef: $(HANDOFF)/mmtp/inputs.sha256
 
 $(HANDOFF)/mmtp/mmtp_%.lib: $(HANDOFF)/mmtp/inputs.sha256
 	$(call logged,$(call VIEW_CMD,mmtp,$*),$(HANDOFF)/logs/mmtp_$*.log)
+
+# The chip keeps its floorplan, so the LEF of each level must keep the size
+# and pins of release 1.2, whose tables checks/lef_pins.py wrote into
+# tests/cases/release_1_2.
+.PHONY: lef-check
+lef-check: $(HANDOFF)/mmtp_tile/mmtp_tile.lef $(HANDOFF)/mmtp/mmtp.lef checks/lef_pins.py
+	$(PYTHON) checks/lef_pins.py --lef $(HANDOFF)/mmtp_tile/mmtp_tile.lef --reference tests/cases/release_1_2/mmtp_tile_pins.txt
+	$(PYTHON) checks/lef_pins.py --lef $(HANDOFF)/mmtp/mmtp.lef --reference tests/cases/release_1_2/mmtp_pins.txt
 
 # ----------------------------------------------------------------------------
 # View accuracy

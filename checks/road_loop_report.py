@@ -11,6 +11,9 @@ import textwrap
 INSTANCES = [f"u_tile_{index}" for index in range(16)]
 CORNERS   = ["SS", "FF"]
 
+# Least slack of a road loop, not itself allowed, in ps
+LOOP_FLOOR_PS = {"SS": 25.0, "FF": 0.0}
+
 TITLE_LINE   = re.compile(r"^Flat timing of mmtp at (\S+)$")
 SETTING_LINE = re.compile(r"^(parasitics from|clocks)\s{2,}(.*)$")
 ROW_LINE     = re.compile(r"^(u_tile_\d+)\s+(\S+)\s+(-?\d+\.\d+)\s+(\d+\.\d+) %\s+g_road\[(\d+)\]\s+(\d+)"
@@ -108,10 +111,13 @@ def judge(reports, problems):
     for instance, corner in extra:
         problems.append(f"unexpected road loop of {instance} at {corner}")
 
-    # The requirement asks for positive slack, so a loop at exactly 0.0 ps fails too.
+    # The requirement asks for positive slack, so a loop at exactly 0.0 ps fails
+    # too. From release 1.3 the loop keeps 25 ps at SS, which the tile's power
+    # recovery must leave it.
     for (instance, corner), row in sorted(rows.items()):
-        if row["slack"] <= 0.0:
-            problems.append(f"{instance} road loop at {corner} has {row['slack']:+.1f} ps")
+        if row["slack"] <= LOOP_FLOOR_PS[corner]:
+            problems.append(f"{instance} road loop at {corner} has {row['slack']:+.1f} ps, "
+                            f"not over {LOOP_FLOOR_PS[corner]:.1f} ps")
     return rows
 
 
@@ -204,7 +210,7 @@ def record(arguments, reports, rows, problems):
         lines += [f"* {problem}" for problem in problems]
         lines += ["", "FAIL: " + problems[0] + (f" (and {len(problems) - 1} more)" if len(problems) > 1 else "")]
     else:
-        lines.append(f"PASS: all {len(rows)} road loops have positive slack at SS and FF")
+        lines.append(f"PASS: all {len(rows)} road loops have over 25 ps of slack at SS and positive slack at FF")
     return "\n".join(lines) + "\n"
 
 

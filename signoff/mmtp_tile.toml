@@ -66,3 +66,21 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 what   = "unread_input"
 names  = ["bus_offset[44]", "bus_offset[53]", "bus_offset[62]", "bus_offset[71]"]
 reason = "bit 8 of a stereo lane's offset; the 8-bit stereo sums wrap, so it changes no result"
+
+# ----------------------------------------------------------------------------
+# Power and margins of release 1.3
+# ----------------------------------------------------------------------------
+# Release 1.3 takes a tenth off the tile's 4.632 mW of release 1.2 on the
+# sustained workload, and holds setup and hold above the floors that bind
+# the power levers.
+[[goal]]
+figure = "power_mw"
+max    = 4.17
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
