@@ -56,8 +56,10 @@ proc new_trunk_cell {name master x y} {
     return $cell
 }
 
+# A net takes its driver's name with a suffix, because a SPEF reader takes
+# a node of a net named like an instance for a pin of that instance.
 proc new_trunk_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
     $net setSigType CLOCK
     return $net
 }
