@@ -486,6 +486,29 @@ tree's at the register-bus registers. Both sides of the register bus are
 placed together at the north end of the west strip. Every clock gate is the kit's ICG
 behind ``mmtp_clock_gate``, with its test enable on ``scan_en``.
 
+The top's clock gates are listed below. They sit in the core registers
+(``u_control.u_regs``) and clock the plane and threshold registers, which
+change only on a register-bus write or in reset. The event counters are
+clocked in every cycle.
+
+=============  ======================  ========================================
+Gate           Count                   Enable
+=============  ======================  ========================================
+ALIGN          8, one per plane        a write of the plane's ALIGN, or the
+                                       registered core reset
+STEREO         8, one per plane        a write of the plane's STEREO, or the
+                                       registered core reset
+INVZ           8, one per plane        a write of the plane's INVZ, or the
+                                       registered core reset
+THRESH         1                       a write of THRESH, or the registered
+                                       core reset
+=============  ======================  ========================================
+
+Each enable is the load condition that the registers (``align_q``,
+``stereo_q``, ``invz_q``, and ``thr_h_q``, ``thr_s_q`` and ``plane_off_q``
+for THRESH) had without the gates, so they change in the same cycles. The
+reset is part of the enable because it is synchronous.
+
 8 Floorplan
 ===========
 

@@ -121,6 +121,7 @@ module mmtp_control
   mmtp_core_regs u_regs (
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
+    .scan_en           (scan_en),
     .write_en          (reg_write),
     .addr              (req_addr),
     .wdata             (req_wdata),

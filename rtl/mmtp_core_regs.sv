@@ -7,6 +7,7 @@ module mmtp_core_regs
 (
   input  logic                       core_clk,
   input  logic                       core_reset_n,
+  input  logic                       scan_en,
 
   // Register port
   input  logic                       write_en,
@@ -82,18 +83,67 @@ module mmtp_core_regs
   assign mapped = id_sel | thresh_sel | (|count_sel) | (|align_sel) | (|stereo_sel) | (|invz_sel);
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+  // Each gate also opens while the regional reset is asserted, because the
+  // registers behind it take their reset values on its edges.
+  logic                 thresh_load;
+  logic [NUM_LANES-1:0] align_load;
+  logic [NUM_LANES-1:0] stereo_load;
+  logic [NUM_LANES-1:0] invz_load;
+  logic                 thresh_clk;
+  logic [NUM_LANES-1:0] align_clk;
+  logic [NUM_LANES-1:0] stereo_clk;
+  logic [NUM_LANES-1:0] invz_clk;
+
+  assign thresh_load = !reset_q || (write_en && thresh_sel);
+  assign align_load  = {NUM_LANES{!reset_q}} | ({NUM_LANES{write_en}} & align_sel);
+  assign stereo_load = {NUM_LANES{!reset_q}} | ({NUM_LANES{write_en}} & stereo_sel);
+  assign invz_load   = {NUM_LANES{!reset_q}} | ({NUM_LANES{write_en}} & invz_sel);
+
+  mmtp_clock_gate u_thresh_gate (
+    .clk         (core_clk),
+    .enable      (thresh_load),
+    .test_enable (scan_en),
+    .gated_clk   (thresh_clk)
+  );
+
+  for (genvar p = 0; p < NUM_LANES; p++) begin : g_plane_gate
+    mmtp_clock_gate u_align_gate (
+      .clk         (core_clk),
+      .enable      (align_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (align_clk[p])
+    );
+
+    mmtp_clock_gate u_stereo_gate (
+      .clk         (core_clk),
+      .enable      (stereo_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (stereo_clk[p])
+    );
+
+    mmtp_clock_gate u_invz_gate (
+      .clk         (core_clk),
+      .enable      (invz_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (invz_clk[p])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Threshold
   // --------------------------------------------------------------------------
   logic [THR_BITS-1:0]  thr_h_q;
   logic [THR_BITS-1:0]  thr_s_q;
   logic [NUM_LANES-1:0] plane_off_q;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge thresh_clk) begin
     if (!reset_q) begin
       thr_h_q     <= 3'd3;
       thr_s_q     <= 3'd3;
       plane_off_q <= '0;
-    end else if (write_en && thresh_sel) begin
+    end else begin
       thr_h_q     <= wdata[2:0];
       thr_s_q     <= wdata[6:4];
       plane_off_q <= wdata[15:8];
@@ -107,26 +157,32 @@ module mmtp_core_regs
   // --------------------------------------------------------------------------
   // Plane registers
   // --------------------------------------------------------------------------
-  logic [13:0] align_q  [NUM_LANES];
-  logic [13:0] stereo_q [NUM_LANES];
-  logic [15:0] invz_q   [NUM_LANES];
+  logic [NUM_LANES-1:0][13:0] align_q;
+  logic [NUM_LANES-1:0][13:0] stereo_q;
+  logic [NUM_LANES-1:0][15:0] invz_q;
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < NUM_LANES; p++) begin
+  for (genvar p = 0; p < NUM_LANES; p++) begin : g_plane
+    always_ff @(posedge align_clk[p]) begin
       if (!reset_q) begin
-        align_q[p]  <= '0;
-        stereo_q[p] <= '0;
-        invz_q[p]   <= 16'h8000;
+        align_q[p] <= '0;
       end else begin
-        if (write_en && align_sel[p]) begin
-          align_q[p] <= wdata[13:0];
-        end
-        if (write_en && stereo_sel[p]) begin
-          stereo_q[p] <= wdata[13:0];
-        end
-        if (write_en && invz_sel[p]) begin
-          invz_q[p] <= wdata[15:0];
-        end
+        align_q[p] <= wdata[13:0];
+      end
+    end
+
+    always_ff @(posedge stereo_clk[p]) begin
+      if (!reset_q) begin
+        stereo_q[p] <= '0;
+      end else begin
+        stereo_q[p] <= wdata[13:0];
+      end
+    end
+
+    always_ff @(posedge invz_clk[p]) begin
+      if (!reset_q) begin
+        invz_q[p] <= 16'h8000;
+      end else begin
+        invz_q[p] <= wdata[15:0];
       end
     end
   end
