@@ -486,6 +486,24 @@ tree's at the register-bus registers. Both sides of the register bus are
 placed together at the north end of the west strip. Every clock gate is the kit's ICG
 behind ``mmtp_clock_gate``, with its test enable on ``scan_en``.
 
+The tile's clock gates are listed below. Every gate passes the clock while
+``scan_en`` is 1.
+
+=============  ======================  ========================================
+Gate           Count                   Enable
+=============  ======================  ========================================
+lane position  8, one per lane         a hit of the lane in the tile's
+                                       positions, or a position bit set
+road state     ROADS_PER_TILE + 2      a hit in the road's three bins, a close
+                                       or the tile's reset
+road shadow    ROADS_PER_TILE + 2      a close
+rank stage     5                       a close 1 to 5 cycles earlier
+=============  ======================  ========================================
+
+A lane's position register is one-hot while the lane's hit lies in the
+tile's range and zero otherwise. Its clock is held only while the register
+and its next value are both zero, when a load would not change it.
+
 The top's clock gates are listed below. They sit in the core registers
 (``u_control.u_regs``) and clock the plane and threshold registers, which
 change only on a register-bus write or in reset. The event counters are

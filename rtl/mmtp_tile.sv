@@ -77,6 +77,7 @@ module mmtp_tile
       .WIDTH (SUM_H_BITS)
     ) u_decode (
       .clk          (core_clk),
+      .scan_en      (scan_en),
       .hit_valid    (valid_q[lane]),
       .hit_road     (road_q[lane*ROAD_BITS +: ROAD_BITS]),
       .hit_offset   (offset_q[lane*OFFSET_BITS +: OFFSET_BITS]),
@@ -93,6 +94,7 @@ module mmtp_tile
       .WIDTH (SUM_S_BITS)
     ) u_decode (
       .clk          (core_clk),
+      .scan_en      (scan_en),
       .hit_valid    (valid_q[lane+4]),
       .hit_road     (road_q[(lane+4)*ROAD_BITS +: ROAD_BITS]),
       .hit_offset   (offset_q[(lane+4)*OFFSET_BITS +: OFFSET_BITS]),

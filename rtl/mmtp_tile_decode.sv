@@ -8,6 +8,7 @@ module mmtp_tile_decode
   parameter int WIDTH = SUM_H_BITS
 ) (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         hit_valid,
   input  logic [ROAD_BITS-1:0]         hit_road,
   input  logic [OFFSET_BITS-1:0]       hit_offset,
@@ -46,10 +47,27 @@ module mmtp_tile_decode
   assign offset_short = hit_offset[WIDTH-1:0];
 
   // --------------------------------------------------------------------------
+  // Position clock gate
+  // --------------------------------------------------------------------------
+  // The clock is held only while the register and its next value are both
+  // zero, when a load would not change it.
+  logic position_clk;
+
+  mmtp_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      ((|position_next) || (|position)),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
+  always_ff @(posedge position_clk) begin
+    position <= position_next;
+  end
+
   always_ff @(posedge clk) begin
-    position     <= position_next;
     offset_below <= offset_short - WIDTH'(BIN_WIDTH);
     offset_own   <= offset_short;
     offset_above <= offset_short + WIDTH'(BIN_WIDTH);
