@@ -393,6 +393,9 @@ flat-timing-verdicts:
 # The core clock report and the picture of the top's clock tree
 include checks/clock.mk
 
+# The power of each level by group, from its sign-off run
+include checks/power.mk
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
