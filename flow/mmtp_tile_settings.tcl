@@ -66,7 +66,7 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 set clock_skew_limit  15
 
 # Leaf clusters of up to 40 registers within 30 um, so that the tree needs
-# fewer and stronger stages.
+# fewer stages.
 set clock_cluster_size     40
 set clock_cluster_diameter 30
 
