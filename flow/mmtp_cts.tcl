@@ -68,9 +68,11 @@ proc net_driver {net} {
 
 set leaves {}
 set sram_leaves {}
+# Leaves behind the register file's clock gates are not copied, since a
+# gate is no buffer.
 foreach net [leaf_nets core_clk] {
     set driver [net_driver $net]
-    if {$driver eq ""} continue
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
     lassign [$driver getAvgXY] found x y
     if {$found} { lappend leaves [list [$driver getInst] $x $y] }
 }
