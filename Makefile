@@ -309,6 +309,7 @@ signoff:
 	$(call signoff_step,view accuracy against flat timing,view-accuracy)
 	$(call signoff_step,LEF size and pins of release 1.2,lef-check)
 	$(call signoff_step,core clock report,clock-report)
+	$(call signoff_step,power breakdown of both levels,power-breakdown)
 	@date -u '+ended   %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
