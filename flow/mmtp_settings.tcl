@@ -123,11 +123,12 @@ set setup_margin  0
 # ----------------------------------------------------------------------------
 # The platform prices clock wires at 51 ohm/um, while the trunks run on M5
 # to M7 at 12 to 19 ohm/um, so the trees are sized with M5's values. The
-# buffers are small SLVT cells, as in the tile, with BUFx12f for the long
-# nets to the west strip.
+# buffers are SLVT. Smaller ones, as in the tile, gave a tree of 14 levels
+# whose derates left setup repair at global route to move the top to 32.9%
+# SLVT cells, over the 32% limit.
 set clock_wire_layer  M5
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit  25
 
 # Trunk to the tile clock pins. Every level of the trunk takes the full cell
