@@ -125,11 +125,12 @@ set setup_margin  0
 # to M7 at 12 to 19 ohm/um, so the trees are sized with M5's values. The
 # buffers are SLVT. Smaller ones, as in the tile, gave a tree of 14 levels
 # whose derates left setup repair at global route to move the top to 32.9%
-# SLVT cells, over the 32% limit.
+# SLVT cells, over the 32% limit. The tree is built to 20 ps of skew, since
+# routing added 3 to 6 ps to the plan's 25 ps.
 set clock_wire_layer  M5
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_skew_limit  25
+set clock_skew_limit  20
 
 # Trunk to the tile clock pins. Every level of the trunk takes the full cell
 # where a node has two children and the half cell where it has one, and the
