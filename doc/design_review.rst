@@ -15,6 +15,8 @@ undefined. Cases R1 to R10 were found in the first design and cases C1 to
 C6 in the design with those fixes applied. Every fix is now part of the MMTP
 Block Specification or the MMTP Interface. Cases E1 to E5 come from the
 review of the plane-off ECO of release 1.2 and are given in section 7.
+Cases P1 to P5 come from the review of release 1.3's power plan and are
+given in section 8.
 
 A High case gives wrong data, misses a limit or leaves a sign-off figure
 undefined in normal operation. A Medium
@@ -442,3 +444,89 @@ bench is the testbench with the patches of ``eco/plane_off`` applied.
        ``eco_plane_off_``.
      - ECO
      - The ECO's sign-off (runs P1 to P4), equivalence and frozen checks
+
+8 Release 1.3 review
+====================
+
+Release 1.3 lowers the power of both levels on a new layout of the RTL that
+holds the plane-off field (MMTP Block Specification, section 11). The
+before layout is run B0, that RTL laid out with release 1.2's flow
+unchanged. The cases found in the review of the power plan are listed
+below. Severity is graded as in section 1. In this table the Spec. column
+reads Goals where the fix is a goal of the sign-off configurations
+(``signoff/mmtp_tile.toml`` and ``signoff/mmtp.toml``), Flow where it lies in
+the layout settings, and Checks for a section of ``checks/README.rst``.
+Note that cases P1 to P5 are not the runs P1 to P4 of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 6 14
+
+   * - Case
+     - Failing case
+     - Sev.
+     - Fix
+     - Spec.
+     - Covered by
+   * - P1
+     - The block bound of 122.0 mW is about the sum of 16 tiles at
+       4.17 mW, the SRAMs as in run B0 and the top's own logic a tenth
+       under B0's 29.31 mW. Held at the block alone, it passes a layout
+       whose tiles save more than planned while the top's own logic saves
+       nothing, or the reverse.
+     - High
+     - Each level has its own bound. The tile's ``power_mw`` must be at
+       most 4.17 mW and the block's at most 122.0 mW, and the top's own
+       logic must lie at least 10% under B0's 29.31 mW.
+     - Goals, Checks 12
+     - Sign-off's power goals at both levels, and the own-logic verdict of
+       ``make power-breakdown``
+   * - P2
+     - Power recovery gives the setup slack above its margin to smaller
+       cells and higher Vts. With the top's margin of 20 ps, the tile's
+       road loop would end near 20 ps at SS, under its own target of
+       25 ps. The loop is judged in flat timing, which can read up to 2 ps
+       worse than the tile's view.
+     - High
+     - The tile's recovery margin is 27 ps, which keeps the loop 2 ps above
+       its target for the views. The road-loop record fails a loop of 25 ps
+       or less at SS.
+     - Flow, Checks 13
+     - The road-loop record's floor of 25 ps at SS in all 16 instances,
+       and its failure on a report with one loop at +24.0 ps
+   * - P3
+     - The top's own power is the block's figure less 16 tiles and five
+       SRAMs, about 29 of 132 mW. A tenth of it is about 2.9 mW, close to
+       a 2% error on the block's figure (2.6 mW), so a split judged
+       against the block can neither show the saving nor refute it.
+     - High
+     - The breakdown takes every instance's figure from sign-off's own
+       table and puts each instance in exactly one group. The groups must
+       add up to the level's own figure within 2% of that figure, which is
+       about 0.6 mW at the top.
+     - Checks 12
+     - The breakdown's 2% verdicts at both levels, and its failure on the
+       tile's table with the hold buffers' rows removed (5.71% short)
+   * - P4
+     - The tile clock pins are tapped along one spine, fed in the middle of
+       a channel. Pins 0, 88 and 176 um from the feed differ by about 28 ps
+       of wire, which a delay cell cannot trim at both SS and FF.
+     - High
+     - A trunk of equal branches reaches every tile pin through the same
+       stages and the same wire. Its root cell is chosen so that the tile
+       registers meet the top's own registers at SS and FF.
+     - 7.1, 8.4
+     - The clock report's bound of 25 ps on the flat spread at SS and FF,
+       which fails on release 1.2's layouts (39.0 ps at SS)
+   * - P5
+     - Release 1.2's top met setup at SS by +6.5 ps, under the top's floor
+       of 20 ps. The ECO's hand-placed read term of THRESH bits [15:8]
+       lengthened the core-reset paths to ``rdata_q``. Recovery would have
+       no slack to give, and the setup goal would fail before any power
+       saving.
+     - Medium
+     - The field is synthesized with the rest of the RTL, which removes
+       the hand-placed term. The setup floor is a sign-off goal of 20 ps
+       at both levels, and the top's recovery keeps it.
+     - 11, Goals
+     - Run B0's sign-off at +30.0 ps at SS, and the setup goal of 20 ps

@@ -26,11 +26,11 @@ core_clk      733.8 ps     the chip's clock generator
 ctrl_clk      1467.6 ps    core_clk divided by two
 ============  ===========  ======================================
 
-The insertion delays of both clocks are listed below: the mean arrival at
-the block's registers after the edge at its clock pin, midway between early
-and late, from the final layout's clock report (run A13 of the runs record,
-layout of commit 7c842cd), and sign-off's mean over the port registers of
-the same layout (run A12). The port registers lie within the spread given of the mean;
+The insertion delays of both clocks in release 1.1 are listed below: the
+mean arrival at the block's registers after the edge at its clock pin,
+midway between early and late, from the final layout's clock report (run
+A13 of the runs record, layout of commit 7c842cd), and sign-off's mean over
+the port registers of the same layout (run A12). The port registers lie within the spread given of the mean;
 the limit on the spread is 5% of the period or 30 ps, whichever is larger
 (36.7 ps for core_clk, 73.4 ps for ctrl_clk).
 
@@ -43,12 +43,18 @@ TT                 339.0 ps                342.8 ps (9.5 ps)       343.4 ps     
 FF                 256.3 ps                260.0 ps (11.1 ps)      262.8 ps                262.0 ps (2.3 ps)
 =================  ======================  ======================  ======================  ======================
 
-Each tile adds its own tree of 247.3 ps at SS, 175.9 ps at TT and 134.5 ps
-at FF behind its clock pin (its timing view's clock-tree path). The control
-tree carries a chain of 18 delay cells at its root, 7 BUFx2 RVT and 11
-BUFx2 SLVT, whose mix matches the core tree at both corners. At the
-register-bus registers the control tree arrives 2.0 ps before the core tree
-at SS and 3.6 ps before it at FF.
+In releases 1.1 and 1.2 each tile added its own tree of 247.3 ps at SS,
+175.9 ps at TT and 134.5 ps at FF behind its clock pin (its timing view's
+clock-tree path). The control tree carried a chain of 18 delay cells at its
+root, 7 BUFx2 RVT and 11 BUFx2 SLVT, whose mix matched the core tree at
+both corners. At the register-bus registers the control tree arrived 2.0 ps
+before the core tree at SS and 3.6 ps before it at FF.
+
+Release 1.3 builds the clock trees of both levels anew. The core clock
+reaches the tile clock pins through a trunk of equal branches, the tile's
+own tree is shorter, and the control tree's delay chain is matched to the
+new core tree (MMTP Block Specification, section 7). The insertion delays
+that the chip must balance to are given in section 11.
 
 2 Port timing
 =============
@@ -405,3 +411,58 @@ static IR drop, worst rail      1.61%           1.61%
 Firmware that switches a plane off or back on must change PLANE_OFF and
 the thresholds in two THRESH writes, in the order given in the MMTP
 Interface, section 4.3.
+
+11 Release 1.3
+==============
+
+Release 1.3 lowers the power of both levels on a new layout of each. The
+plane-off field of release 1.2 is now part of the RTL, so the top is no
+longer an ECO on the routed top of release 1.1, and the tile is laid out
+again as well. The function, the registers and the firmware's order of
+THRESH writes are those of release 1.2 (MMTP Interface, section 4.3).
+
+Every view of both levels is new. The views of release 1.3 are listed
+below.
+
+================  ======================================================
+View              Release 1.3
+================  ======================================================
+Liberty           new, both levels in both modes at SS, TT and FF
+Netlist           new, both forms of section 8, for both levels
+GDS               new, the top holding the new tile
+SPEF              new, for both levels
+SDC               new stand-alone files of both levels, one for each mode
+                  and corner
+LEF               new files of both levels, with the size and pins of
+                  release 1.2
+================  ======================================================
+
+The size and the pin shapes of both LEFs, supply pins included, equal
+those of release 1.2, so the chip's floorplan and its wiring to the pins
+need no change. ``make lef-check`` compares each LEF with a table written
+from release 1.2's LEF of the same level and fails on any difference. The
+obstructions are not compared.
+
+The 56 scan chains keep their clocks and ports (section 7). They are
+stitched anew by location, so their lengths can differ from those of
+release 1.2. The floorplan check keeps each at 1,500 flip-flops or fewer.
+
+The clock insertion that the chip balances to changes. The port budgets
+count from the mean arrival at the block's port registers (section 2), so
+the chip's registers that drive or receive the block's ports must be
+balanced to the figures of release 1.3, not to those of section 1. The
+top's core tree is shorter than in release 1.1, within the bounds of the
+MMTP Block Specification, section 7.4, and the control tree follows it
+through its delay chain. The tile's own tree behind its clock pin is
+shorter as well.
+
+Release 1.3 adds clock gates on the tile's eight lane position registers
+and on the top's plane and threshold registers (25 gates in
+``u_control.u_regs``), among the gates listed in the MMTP Block
+Specification, section 7.5. Every gate has its test enable on ``scan_en``,
+so the gated registers shift in mode shift as before. A gate holds the
+clock only in cycles in which a load would not change its register, so no
+register value changes for firmware or for the tables.
+
+The insertion delays of both clocks at each corner are listed in
+``runs/power_recovery.rst``, section 3.

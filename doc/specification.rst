@@ -480,11 +480,102 @@ both, shift  10 ns        scan chains, one clock per chain
 The chip divides ``ctrl_clk`` from ``core_clk`` with rising edges aligned.
 The two clock pins must rise within 20 ps of each other, which the
 constraints add as uncertainty between the clocks on top of 22 ps (setup)
-and 8 ps (hold). The control tree is far shallower than the core tree, so it
-gets a delay stage at its root that matches its insertion to the core
-tree's at the register-bus registers. Both sides of the register bus are
-placed together at the north end of the west strip. Every clock gate is the kit's ICG
-behind ``mmtp_clock_gate``, with its test enable on ``scan_en``.
+and 8 ps (hold).
+
+7.1 Core clock at the top
+-------------------------
+
+The core clock enters at its pin on the notch's west edge, near the inner
+corner. It drives two parts of the top: a trunk to the 16 tile clock pins,
+and a tree to the top's own registers and the SRAMs. Each tile has its own
+tree behind its clock pin (section 7.2). Every buffer of the core trees,
+at the top and in the tile, is an SLVT cell of the kit.
+
+The trunk is built by script before the tree builder runs, and its cells
+are fixed. The tile clock pins stand in five columns. Each column holds one
+pair of facing pins in bus channel B, and columns 0 to 2 hold a second pair
+in channel A. A column node sits midway between the two channels and feeds
+the pins of its column by vertical stubs of equal length. The column nodes
+are joined in pairs, level by level, and each parent is placed midway
+between its two children. Where a level has an odd node, its parent is
+placed half the pair spacing towards the other nodes, so that every branch
+of one level has the same length. A node with two children takes a
+BUFx16f. A node with one child, and a column node with two pins, takes a
+BUFx8, whose half drive for half the load keeps the delay of a full node.
+A root buffer beside the ``core_clk`` pin drives the top node. Every tile
+pin is then reached through the same number of stages, with the same drive
+for its load and the same length of wire at each level. The places of the
+nodes are given in section 8.4.
+
+The tree builder then builds the tree of the top's own registers from the
+same pin, with BUFx8, BUFx12f and BUFx16f buffers (root BUFx12f) and a skew
+bound of 20 ps. It balances these registers against the tile pins behind
+the trunk, and it counts behind each tile pin the tile's own insertion from
+the tile's timing view. Smaller buffers gave a tree of 14 levels, after
+which setup repair left 33.2% of the top's cells in SLVT, against the limit
+of 32%.
+
+The SRAM clock pins are kept off the tree builder, which would give them a
+tree of their own, clocked well ahead of the registers that take their read
+data. Once the register tree is built, each SRAM gets a leaf buffer of its
+own. It is driven from the input of the nearest register leaf buffer and
+sized so that the SRAM meets that leaf's registers at SS and FF.
+
+Last, the cell of the trunk's root is chosen from BUFx4 to BUFx16f. The
+choice is the cell that brings the mean arrival at the tile registers
+(each tile's clock pin plus its own tree) closest to the mean arrival at
+the top's own registers at both SS and FF. In trial builds the two met
+within 2 ps.
+
+7.2 Tile tree
+-------------
+
+Each tile's tree is built by the tree builder from the tile's ``core_clk``
+pin, with every clock gate of the tile on it. Each gate is first moved to
+the centroid of its registers. The tree uses small buffers (BUFx4, BUFx6f
+and BUFx8, root BUFx12f) and leaf clusters of up to 40 registers within
+30 um. Its skew bound of 15 ps leaves 5 ps of the tile's 20 ps to routing.
+
+In trial builds this tree gave 158 to 178 ps of insertion at SS, against
+247 ps in release 1.2, with about 10 to 13 ps of skew. On the sustained
+workload its buffers drew 1.00 mW, against 1.11 mW for the tree of release
+1.2 and 1.27 mW for a tree of larger buffers (BUFx8 to BUFx16f).
+
+7.3 Control tree
+----------------
+
+The control tree is far shallower than the core tree. A chain of BUFx2
+delay cells at its root brings its insertion to the core tree's at the
+register-bus registers, at both SS and FF. The chain mixes RVT and SLVT
+cells, because their delays scale differently from SS to FF. It is sized
+after the trunk's root is chosen, so that it matches the core tree as
+built. Both sides of the register bus are placed together at the north end
+of the west strip.
+
+7.4 Bounds
+----------
+
+The trees must meet the bounds below. Insertion is the mean clock arrival
+at the level's own register clock pins, midway between early and late, and
+skew is the latest arrival less the earliest. The spread is taken in flat
+timing of the routed top, over the tiles' port registers and the top
+registers that launch into a tile input or capture a tile output.
+
+======================================  ==========  ==========
+Figure                                  Corners     Bound
+======================================  ==========  ==========
+core insertion, top's own registers     SS          400 ps
+core insertion, tile's own tree         SS          210 ps
+core skew at the tile's registers       SS, FF      20 ps
+core skew at the top's registers        SS, FF      25 ps
+spread of core arrival, flat            SS, FF      25 ps
+======================================  ==========  ==========
+
+7.5 Clock gates
+---------------
+
+Every clock gate is the kit's ICG behind ``mmtp_clock_gate``, with its test
+enable on ``scan_en``.
 
 The tile's clock gates are listed below. Every gate passes the clock while
 ``scan_en`` is 1.
@@ -504,10 +595,11 @@ A lane's position register is one-hot while the lane's hit lies in the
 tile's range and zero otherwise. Its clock is held only while the register
 and its next value are both zero, when a load would not change it.
 
-The top's clock gates are listed below. They sit in the core registers
-(``u_control.u_regs``) and clock the plane and threshold registers, which
-change only on a register-bus write or in reset. The event counters are
-clocked in every cycle.
+The top's clock gates are listed below. The core registers
+(``u_control.u_regs``) gate the plane and threshold registers, which change
+only on a register-bus write or in reset. The merge (``u_merge``) gates each
+tile's slot (``slot_q``) and its stage 2 copy (``first_q``). The event
+counters and the merge's later stages are clocked in every cycle.
 
 =============  ======================  ========================================
 Gate           Count                   Enable
@@ -520,12 +612,20 @@ INVZ           8, one per plane        a write of the plane's INVZ, or the
                                        registered core reset
 THRESH         1                       a write of THRESH, or the registered
                                        core reset
+merge slot     16, one per tile        a bit set in the tile's candidate
+                                       input or in the slot
+merge copy     16, one per tile        a bit set in the slot or in the copy
 =============  ======================  ========================================
 
-Each enable is the load condition that the registers (``align_q``,
-``stereo_q``, ``invz_q``, and ``thr_h_q``, ``thr_s_q`` and ``plane_off_q``
-for THRESH) had without the gates, so they change in the same cycles. The
-reset is part of the enable because it is synchronous.
+Each enable in the core registers is the load condition that the registers
+(``align_q``, ``stereo_q``, ``invz_q``, and ``thr_h_q``, ``thr_s_q`` and
+``plane_off_q`` for THRESH) had without the gates, so they change in the
+same cycles. The reset is part of the enable because it is synchronous.
+
+A tile's candidate is zero except in the two output cycles after a crossing
+closes. The merge's slot and copy clocks are held only while the register
+and its next value are both zero, so the register holds the value that a
+load would give in every cycle.
 
 8 Floorplan
 ===========
@@ -654,6 +754,39 @@ chains (section 10) fills it to 70.1% at the floorplan, where the two-chain
 netlist had filled 70.0%. Sized from the netlist alone, the core would have
 grown by four sites, past the outline at freeze.
 
+8.4 Core clock trunk
+--------------------
+
+The nodes of the core trunk (section 7.1) stand in the gap between tile
+rows 2 and 3, at y about 122.4 um. That line lies midway between the tile
+clock pins of channel A (y about 61.0 um) and those of channel B (y about
+183.9 um), so a vertical stub of 61.5 um reaches each pair. The five
+columns lie 88.1 um apart, and each column node stands at the x of its
+column's pins. The branches of levels 1, 2 and 3 are 44.1, 88.1 and
+44.1 um long. The root stands about 3 um west of the ``core_clk`` pin, at
+(302.5, 95.7) um. The trunk is routed on M6 and M7, which pass over the
+tiles.
+
+The nodes are listed below, with x as the script places them before the
+cells are legalized to the rows.
+
+=======================  ==================  ========  ====================================
+Instance                 Cell                x (um)    Drives
+=======================  ==================  ========  ====================================
+``core_trunk_column_0``  BUFx16f             69.3      ``u_tile_0``, 3, 6 and 11
+``core_trunk_column_1``  BUFx16f             157.5     ``u_tile_1``, 4, 7 and 12
+``core_trunk_column_2``  BUFx16f             245.6     ``u_tile_2``, 5, 8 and 13
+``core_trunk_column_3``  BUFx8               333.7     ``u_tile_9`` and 14
+``core_trunk_column_4``  BUFx8               421.8     ``u_tile_10`` and 15
+``core_trunk_1_0``       BUFx16f             113.4     columns 0 and 1
+``core_trunk_1_1``       BUFx16f             289.6     columns 2 and 3
+``core_trunk_1_2``       BUFx8               377.8     column 4
+``core_trunk_2_0``       BUFx16f             201.5     ``core_trunk_1_0`` and ``1_1``
+``core_trunk_2_1``       BUFx8               289.6     ``core_trunk_1_2``
+``core_trunk_3_0``       BUFx16f             245.6     ``core_trunk_2_0`` and ``2_1``
+``core_trunk_root``      BUFx4 to BUFx16f    302.5     ``core_trunk_3_0``
+=======================  ==================  ========  ====================================
+
 9 Layers and power
 ==================
 
@@ -682,8 +815,8 @@ registers are scan flip-flops as well, each stitched into the one of chains
 832 flip-flops. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
 1. In mode ``func`` ``scan_en`` is held at 0.
 
-11 RTL freeze
-=============
+11 RTL freeze and releases
+==========================
 
 The RTL is frozen as it stands at commit 519a6ea, the last change to
 ``rtl/``. The freeze is declared after the first routed layouts of both
@@ -697,14 +830,33 @@ keeps the port copy of the core reset and its documented timing (section
 review case or a failing test, named in its commit message. The outline at
 freeze is given in section 8.3.
 
-One change has been made since the freeze, at commit 83f9409: each tile has
-three scan chains in place of two (``TILE_CHAINS``), because the floorplan
-check's chain report of run T3 gave two chains of 1,598 flip-flops against
-the 1,500 planned. The change adds scan ports and alters no function.
+Release 1.1 made one change after the freeze, at commit 83f9409: each
+tile has three scan chains in place of two (``TILE_CHAINS``), because the
+floorplan check's chain report of run T3 gave two chains of 1,598
+flip-flops against the 1,500 planned. The change adds scan ports and alters
+no function.
 
-Release 1.2 changes the RTL only by the patch in ``eco/plane_off``, which
-adds the PLANE_OFF field, its relay and the gate at the ingest (section
-4.3). The build applies the patch to a copy of the sources under
-``build/plane_off/src``, so ``rtl/`` stays as it is in release 1.1, and the
-patched top is built as a functional ECO on the routed top of release 1.1.
-The tile is not changed.
+Release 1.2 (commit 64a1fe5) changed the RTL only by a patch, which added
+the PLANE_OFF field, its relay and the gate at the ingest (section 4.3).
+The build applied the patch to a copy of the sources, so ``rtl/`` stayed as
+it was in release 1.1, and the patched top was built as a functional ECO on
+the routed top of release 1.1. The tile was not changed. The patch, the
+ECO's stage scripts, its picture and its sign-off configuration are not
+part of release 1.3. Releases 1.1 and 1.2 are rebuilt from a checkout of
+commit 64a1fe5 with ``make signoff RELEASE=1``.
+
+Release 1.3 is a new layout of both levels. The plane-off field, its relay
+and the ingest's gate are part of ``rtl/`` from commit 4b71113, with the
+testbench and the reference model, and they are synthesized with the rest
+of the design. They are release 1.2's patches as they were, so the
+function and the cycle counts of sections 3.1, 4.3 and 5 do not change.
+
+Release 1.3 also gates the clocks of registers that hold their value in
+nearly every cycle, which the power breakdown of run B0 listed as ungated.
+Run B0 is the RTL of commit 4b71113 laid out with release 1.2's flow
+unchanged. Among the new gates are 25 on the top's plane and threshold
+registers in ``u_control.u_regs`` and eight on the tile's lane position
+registers. Each gate passes the clock in every cycle in which a load would
+change its register, so every register holds the same value in every
+cycle as without the gate. The gates and their enables are listed in
+section 7.5.
