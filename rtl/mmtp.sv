@@ -600,6 +600,7 @@ module mmtp
   mmtp_merge u_merge (
     .core_clk          (core_clk),
     .reset_n           (core_reset_hub_n),
+    .scan_en           (scan_en),
     .xing_done         (xing_done),
     .xing_id           (xing_id),
     .tile_cand         (tile_cand),

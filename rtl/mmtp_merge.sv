@@ -7,6 +7,7 @@ module mmtp_merge
 (
   input  logic       core_clk,
   input  logic       reset_n,
+  input  logic       scan_en,
   input  logic       xing_done,
   input  logic [3:0] xing_id,
   input  candidate_t tile_cand [NUM_TILES],
@@ -62,11 +63,26 @@ module mmtp_merge
   // Stage 1: tile slots
   // --------------------------------------------------------------------------
   // No logic goes in front of these flops, because the wire from the farthest
-  // tile takes most of the cycle.
-  candidate_t slot_q [NUM_TILES];
+  // tile takes most of the cycle. The gate enable reads the tile wires, so
+  // its OR must stay a shallow tree.
+  //
+  // Candidates are zero outside the two output cycles of a crossing. A slot
+  // and its stage 2 copy are clocked only while they or their next values are
+  // nonzero, so they always hold what an ungated load would give.
+  candidate_t [NUM_TILES-1:0] slot_q;
+  logic       [NUM_TILES-1:0] slot_clk;
 
-  always_ff @(posedge core_clk) begin
-    slot_q <= tile_cand;
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_slot
+    mmtp_clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      ((|tile_cand[t]) || (|slot_q[t])),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[t])
+    );
+
+    always_ff @(posedge slot_clk[t]) begin
+      slot_q[t] <= tile_cand[t];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -74,9 +90,23 @@ module mmtp_merge
   // --------------------------------------------------------------------------
   // Ties go to the lower tile. Tile t sends only roads of its own range, so
   // the lower tile always holds the lower road and the short key suffices.
-  logic [SHORT_KEY_BITS-1:0] slot_key [NUM_TILES];
-  logic [NUM_TILES-1:0]      ahead_q [NUM_TILES];
-  candidate_t                first_q [NUM_TILES];
+  logic [SHORT_KEY_BITS-1:0]  slot_key [NUM_TILES];
+  logic [NUM_TILES-1:0]       ahead_q [NUM_TILES];
+  candidate_t [NUM_TILES-1:0] first_q;
+  logic       [NUM_TILES-1:0] first_clk;
+
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_first
+    mmtp_clock_gate u_first_gate (
+      .clk         (core_clk),
+      .enable      ((|slot_q[t]) || (|first_q[t])),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk[t])
+    );
+
+    always_ff @(posedge first_clk[t]) begin
+      first_q[t] <= slot_q[t];
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
@@ -85,7 +115,6 @@ module mmtp_merge
   end
 
   always_ff @(posedge core_clk) begin
-    first_q <= slot_q;
     for (int i = 0; i < NUM_TILES; i++) begin
       for (int j = i + 1; j < NUM_TILES; j++) begin
         ahead_q[i][j] <= slot_key[i] >= slot_key[j];
