@@ -174,5 +174,9 @@ set route_setup_margin 15
 # ----------------------------------------------------------------------------
 # Power recovery
 # ----------------------------------------------------------------------------
-# Setup slack above the floor of 20 ps is given to power.
+# Setup slack above the floor of 20 ps is given to power. The hold buffers
+# are put back to 16 ps, because sign-off read hold into the SRAMs' write
+# data 5 ps under the flow's figure (6.1 ps against 11.2 ps at FF, trial run
+# C1), below the hold goal of 10 ps.
 set recover_setup_margin 20
+set recover_hold_margin  16

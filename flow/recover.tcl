@@ -47,6 +47,7 @@ recovery_line "sizes recovered"
 # ----------------------------------------------------------------------------
 # The changed nets are routed and extracted again, and hold is repaired,
 # round by round.
+if {[info exists recover_hold_margin]} { set hold_margin $recover_hold_margin }
 run_hook power_recovery
 read_tree_constraints
 recovery_line recovered
