@@ -262,8 +262,9 @@ ci-early: $(TILE)/place/mmtp_tile.def $(TOP)/place/mmtp.def
 # ----------------------------------------------------------------------------
 # The whole run of each level, the tile first, because the top's levels check
 # reads the tile's run. Only a last line of SIGNOFF PASS passes. RELEASE=1
-# holds both to the release bars.
-SIGNOFF_ARGS := $(if $(RELEASE),--release)
+# holds both to the release bars, and RECORD=1 writes the runs' figures to
+# runs/signoff.csv in place of comparing them, for a new layout.
+SIGNOFF_ARGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff-tile signoff-top: signoff-%:
 	@mkdir -p build

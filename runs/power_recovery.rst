@@ -1,0 +1,189 @@
+.. ===========================================================================
+.. power_recovery.rst : release 1.3 power recovery and core clock trees
+.. ===========================================================================
+
+===================================================
+Runs B0 and C1 to C6: Power Recovery (Release 1.3)
+===================================================
+
+1 Summary
+=========
+
+Release 1.3 lays out both levels again from RTL that holds the plane-off
+field, with lower power at the same clock and a core clock that arrives
+sooner and with less skew. Run B0 is the before layout: the folded RTL laid
+out with release 1.2's flow unchanged. Runs C1 to C6 are the candidates
+that followed, each built from a commit and judged at placement, after
+routing and by sign-off. The figures of the release layout are those of
+the release run (section 5), which rebuilds C6's commit.
+
+2 Before layout (run B0)
+========================
+
+Run B0 is commit 4b71113. Both levels gave SIGNOFF PASS. The tile is
+release 1.2's tile cell for cell (20,081 cells, 4.632 mW, setup +47.2 ps,
+hold +13.9 ps). The top meets setup by +30.0 ps at SS, against +6.5 ps for
+release 1.2's ECO top. The ECO had put the field's read term by hand into
+the paths from the core reset's port register to ``rdata_q``, and
+synthesis of the field with the rest of the RTL leaves those paths with
+over 100 ps in hand (``u_control.u_regs.count_q[1][14]`` +119.9 ps at SS).
+The top's worst path in B0 is the segment output (flow +18.7 ps, sign-off
++30.0 ps).
+
+The top's own figure is sign-off's block power less 16 tiles and the five
+SRAMs with the limits' 2.0 mW each:
+
+    132.413 mW - 16 x 4.632 mW - (18.998 + 10.000) mW = 29.307 mW
+
+The breakdown of both levels (``make power-breakdown`` on B0's sign-off
+runs) is listed below in mW. Every cell falls in one group, and the groups
+add up to the tile's power and to the top's own figure exactly.
+
+===============================  =============  =============
+Group                            Tile           Top (own)
+===============================  =============  =============
+clock buffers and inverters      0.529 (468)    1.698 (320)
+clock gates                      0.064 (59)     0 (0)
+sink clock pins                  1.151          9.409
+clock wires                      0.594          3.218
+register data                    0.494          2.363
+combinational logic              0.567          3.921
+repeaters                        0.928          8.094
+hold buffers                     0.264 (1,319)  0.431 (2,599)
+leakage (L, R, SL)               0.041          0.172
+total                            4.632          29.307
+===============================  =============  =============
+
+Half of each level's power is its clock network, and the sink clock pins
+are the largest part of it. The tile's 59 clock gates open for 1.1% to 4.1%
+of the cycles (road state 2.1% to 4.1%, road shadows and rank stages
+1.1%). The ungated register groups of 8 bits or more that hold their value
+in most cycles are listed below, with the first lines of the breakdown.
+
+======  ======================================  =====  ==========  ========
+Level   Group                                   Bits   Hold share  mW
+======  ======================================  =====  ==========  ========
+tile    ``g_horizontal[0].u_decode.position``   29     0.998       0.051
+tile    (eight lane position groups)            232    0.998       0.40
+tile    ``u_rank.candidate``                    43     0.995       0.074
+top     ``u_merge.slot_q[13]``                  43     0.996       0.072
+top     ``u_merge.first_q[0]``                  43     0.995       0.072
+top     (32 slot and copy groups)               1,376  0.995       2.29
+top     ``u_plane_relay.out_value``             352    1.000       0.580
+top     ``u_control.u_tables.table_rdata``      160    0.960       0.281
+top     ``u_control.u_regs`` plane, threshold   360    1.000       0.594
+======  ======================================  =====  ==========  ========
+
+The largest ungated groups by power change about every other cycle
+(``u_broadcast.bus_road`` and ``bus_offset``, 288 bits each, 0.89 mW each
+at a hold share of 0.51; the tile's ``road_q`` and ``offset_q``) and gain
+nothing from a gate.
+
+The clocks of B0 at SS are listed below.
+
+===========================  ========  ========
+Figure                       Tile      Top
+===========================  ========  ========
+insertion at the registers   252.2 ps  534.5 ps
+skew at the registers        15.6 ps   33.4 ps
+tile pins, first to last     --        279.1 to 293.4 ps
+===========================  ========  ========
+
+3 Levers
+========
+
+3.1 Tile clock tree
+-------------------
+
+The tile's tree was built again with the tree builder's options and its
+cells as the only changes, on one placement. Each trial was routed and
+recovered and its power read by sign-off's power check alone.
+
+=======  =================================  ========  ======  =======  =========
+Trial    Buffers                            Ins. SS   Skew    Buffers  Power mW
+=======  =================================  ========  ======  =======  =========
+B0       RVT BUFx4 to BUFx12, stock         252.2 ps  15.6    468      4.632
+v2       SLVT BUFx8 to BUFx16f, 24 a leaf   161.2 ps  11.6    503      4.634
+C1       as v2, 40 a leaf within 30 um      169.9 ps  12.6    388      4.749
+v4       LVT BUFx4 to BUFx12f               177.6 ps  9.1     416      4.407
+v5       SLVT BUFx4 to BUFx8                158.1 ps  11.0    478      4.393
+=======  =================================  ========  ======  =======  =========
+
+Large SLVT buffers made the tree fast but raised its own internal power
+(0.67 mW in C1 against 0.53 mW in B0), so C1's tile drew more than B0's.
+Small buffers drew least. Trials v2 and C1 had the recovery stage's first
+form, v4, v5 and C1 its present one (section 3.4). Each clock gate is moved
+to the centroid of its registers before the tree is built. Both levels take
+the small SLVT cells from C2 on, and the tile's tree is bounded to 15 ps of
+skew.
+
+3.2 Top core trunk
+------------------
+
+The trunk of ``flow/mmtp_clock_trunk.tcl`` feeds the 16 tile clock pins by
+branches of equal length at each level (MMTP Block Specification, sections
+7.1 and 8.4), and the tree builder balances the top's registers against
+it. Its first trial, on C1's tile views, gave the tile pins 4.8 ps of
+spread at SS and 6.3 ps at FF, where the stock tree of the same netlist
+gave 19.3 ps and 22.7 ps. Choosing the trunk root's cell from five sizes
+then brought the mean tile register to within 1.6 ps of the top's own at
+SS and 0.5 ps at FF (BUFx8).
+
+The first trial missed setup by 69.7 ps after the routed repair. Synthesis
+had given a reset inverter shared by ``u_control`` and ``u_ingest`` the
+control's name, the region fence put it in the west strip, and the ingest's
+reset crossed the die and came back (launch in the hub at 390.7 ps, 733 ps
+of data path through buffers at x = 255, 110, 20, 202 and 84 um). Synthesis
+now builds the kept modules in place, and the same top met +18.5 ps after
+the repair.
+
+Three more changes came from the candidates:
+
+* The joined flat SPEF read 3,221 nodes of the trunk's nets as pins of the
+  trunk's cells, which carried the same names (C1). The nets now end in
+  ``_out``.
+* Small SLVT buffers at the top (C2) gave a tree of 14 levels, and setup
+  repair at global route left 33.2% of the top's cells in SLVT. The top
+  keeps BUFx8 to BUFx16f.
+* With the tree builder's bound at 25 ps, the routed top's registers spread
+  27.5 ps at SS (C3). The bound is now 20 ps.
+
+3.3 Clock gates
+---------------
+
+Three groups of the breakdown's list got clock gates, each in a commit of
+its own that quotes its line: the tile's lane position registers (8
+gates), the top's plane and threshold registers (25 gates) and the
+merge's slots and copies (32 gates). Each gate is held only in cycles in
+which its registers would load the value they hold, so the registers keep
+their values cycle for cycle. The relays of the plane registers
+(``u_plane_relay.out_value``, 0.58 mW) and the table read data were left
+ungated: a relay loads in every cycle, and its enable would need a compare
+or the register bus's write strobe carried to the hub.
+
+3.4 Recovery after routing
+--------------------------
+
+The stage ``recover`` takes every hold buffer out, gives the setup slack
+above 27 ps (tile) or 20 ps (top) to smaller cells and higher Vts with the
+layout tool's power recovery, and routes, extracts and repairs hold again.
+In its first form the routed repair ran with the scan enable free, read
+the scan paths as failing by 746 ps and undid its round, so that nothing
+was recovered. The hold buffers fell from 1,172 to 756 in the tile and
+from 1,720 to 1,203 at the top (C3), and taking them out gained the top
+about 10 ps of setup. The power recovery itself resized cells on 538 nets
+of the tile in a trial but left the worst setup path and the SLVT share
+as they were.
+
+Sign-off read hold from the control port's write data registers into the
+SRAMs at 6.1 ps at FF in C1, where the flow read 11.2 ps. The top's
+recovery therefore puts its hold buffers back to 16 ps (C6).
+
+3.5 SRAM clocks
+---------------
+
+No clock gate was put in front of the SRAMs' clocks. The SRAM model
+charges its clock edges whatever the chip enable, so a gate would lower
+the block's figure through the model alone, and a compiled memory does not
+spend that power. The SRAMs' rows stand at 19.0 mW in every run, and their pins'
+setup and hold did not change by a gate.
