@@ -503,7 +503,7 @@ images: $(TILE)/final/mmtp_tile.def $(TOP)/final/mmtp.def $(TILE)/views/mmtp_til
 # left out of that state, so that one written first does not mark the next.
 .PHONY: reports road-loop-report latency-report
 
-GENERATED_RECORDS := runs/road_loop.rst runs/latency.rst
+GENERATED_RECORDS := runs/road_loop.rst runs/latency.rst runs/signoff.csv
 REPORT_COMMIT = $(shell git rev-parse --short HEAD)
 REPORT_TREE   = $(if $(shell git diff --quiet HEAD -- . $(addprefix ':!',$(GENERATED_RECORDS)) || echo changed; \
                     git ls-files --others --exclude-standard),modified,clean)
