@@ -68,11 +68,25 @@ proc net_driver {net} {
 
 set leaves {}
 set sram_leaves {}
-# Leaves behind the register file's clock gates are not copied, since a
-# gate is no buffer.
+# Only leaves of the free-running tree are copied. A leaf behind a clock
+# gate would clock the SRAM only while the gate is open: an SRAM hung on the
+# input net of a leaf buffer under a plane register gate read a stale table
+# entry in the routed netlist's simulation.
+proc behind_clock_gate {inst} {
+    while {1} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return [string match ICG* [[$inst getMaster] getName]] }
+        set net [$input getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+    }
+}
+
 foreach net [leaf_nets core_clk] {
     set driver [net_driver $net]
-    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    if {$driver eq "" || [behind_clock_gate [$driver getInst]]} continue
     lassign [$driver getAvgXY] found x y
     if {$found} { lappend leaves [list [$driver getInst] $x $y] }
 }
