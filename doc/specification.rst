@@ -518,8 +518,9 @@ of 32%.
 The SRAM clock pins are kept off the tree builder, which would give them a
 tree of their own, clocked well ahead of the registers that take their read
 data. Once the register tree is built, each SRAM gets a leaf buffer of its
-own. It is driven from the input of the nearest register leaf buffer and
-sized so that the SRAM meets that leaf's registers at SS and FF.
+own. It is driven from the input of the nearest register leaf buffer that
+is not behind a clock gate, and sized so that the SRAM meets that leaf's
+registers at SS and FF.
 
 Last, the cell of the trunk's root is chosen from BUFx4 to BUFx16f. The
 choice is the cell that brings the mean arrival at the tile registers
