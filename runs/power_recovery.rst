@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===================================================
-Runs B0 and C1 to C6: Power Recovery (Release 1.3)
+Runs B0 and C1 to C7: Power Recovery (Release 1.3)
 ===================================================
 
 1 Summary
@@ -12,10 +12,11 @@ Runs B0 and C1 to C6: Power Recovery (Release 1.3)
 Release 1.3 lays out both levels again from RTL that holds the plane-off
 field, with lower power at the same clock and a core clock that arrives
 sooner and with less skew. Run B0 is the before layout: the folded RTL laid
-out with release 1.2's flow unchanged. Runs C1 to C6 are the candidates
+out with release 1.2's flow unchanged. Runs C1 to C7 are the candidates
 that followed, each built from a commit and judged at placement, after
 routing and by sign-off. The figures of the release layout are those of
-the release run (section 5), which rebuilds C6's commit.
+the release run (section 5), which rebuilds C7's layouts from a clean
+clone.
 
 2 Before layout (run B0)
 ========================
@@ -147,6 +148,13 @@ Three more changes came from the candidates:
   keeps BUFx8 to BUFx16f.
 * With the tree builder's bound at 25 ps, the routed top's registers spread
   27.5 ps at SS (C3). The bound is now 20 ps.
+* The SRAMs' clock leaves are copies of the nearest leaf buffer, driven from
+  its input net. Once the plane registers had clock gates in the west
+  strip, the nearest leaf of an SRAM sat behind a gate, and the SRAM was
+  clocked only on register writes. Sign-off's gate-level bench failed every
+  run of C5's routed top (theta read 59 in every word, phi and road right)
+  while the synthesized netlist passed, and equivalence of C5's routed top
+  failed too. Leaves behind a clock gate are now passed over (C7).
 
 3.3 Clock gates
 ---------------
@@ -177,7 +185,7 @@ as they were.
 
 Sign-off read hold from the control port's write data registers into the
 SRAMs at 6.1 ps at FF in C1, where the flow read 11.2 ps. The top's
-recovery therefore puts its hold buffers back to 16 ps (C6).
+recovery therefore puts its hold buffers back to 16 ps (from C6).
 
 3.5 SRAM clocks
 ---------------
@@ -187,3 +195,40 @@ charges its clock edges whatever the chip enable, so a gate would lower
 the block's figure through the model alone, and a compiled memory does not
 spend that power. The SRAMs' rows stand at 19.0 mW in every run, and their pins'
 setup and hold did not change by a gate.
+
+4 Candidates
+============
+
+The candidates are listed below with the change that each brought and the
+figures that decided the next. Flow figures are the final stage's report
+(setup at SS, hold at FF, SLVT share of the top's cells, skew of the top's
+registers at SS with the SRAM clock pins), and sign-off figures are named
+as such.
+
+=====  ========  ===============================  ============================================
+Run    Commit    Change                           Outcome
+=====  ========  ===============================  ============================================
+C1     68ad0de   trunk, tile tree of BUFx8 to     tile sign-off PASS at 4.749 mW; top sign-off
+               BUFx16f SLVT, recovery stage     FAIL on the hold goal (6.1 ps at FF into the
+                                                SRAMs), top's own 29.03 mW; clock report
+                                                PASS (top 350.2 ps, spread 20.7 ps at SS)
+C2     5ad5e9c   small SLVT buffers at both       tile sign-off PASS at 3.748 mW; top 33.2%
+               levels, plane register and       SLVT cells after setup repair, over 32%
+               lane position gates
+C3     447d33e   top back on BUFx8 to BUFx16f     top SLVT 22.8%, skew 27.5 ps
+C4     5548222   top tree bound 20 ps             skew 21.6 ps, setup +32.7 ps; equivalence
+                                                of both levels proved; flat road loop
+                                                +49.7 ps at SS
+C5     5027257   merge slot and copy gates        setup +22.2 ps, clock report PASS (top skew
+                                                25.0 ps); gate-level bench and equivalence
+                                                of the routed top FAIL (SRAM clock leaf)
+C6     f73aea5   top hold buffers to 16 ps        setup +21.9 ps, hold +16.0 ps
+C7     e206b7c   SRAM leaves on the free tree     setup +23.0 ps, hold +16.0 ps, SLVT 31.1%;
+                                                equivalence of the routed top proved
+=====  ========  ===============================  ============================================
+
+In C4's flat timing one boundary net of 0.5 fF (``_1591_``, into
+``u_tile_8/bus_offset[48]``) read 0.4929 fF against 0.5173 fF in its two
+parts, 4.7% off, and the joined-SPEF check failed on it. The difference is
+0.024 fF, about the cap of the tile's pin node, and its cause was not
+found in the time.

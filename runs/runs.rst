@@ -36,6 +36,10 @@ two checks only: its levels check found the tile's GDS rewritten since the
 tile's last run, and its record check found 112 excepted endpoints against
 64 (the tiles' scan inputs, new in the views) and the power without the
 tiles. T6 and A13 are whole runs with ``--record`` on the same layouts.
+Rows B0 and C1 to C7 are release 1.3's before layout and candidates
+(record in ``runs/power_recovery.rst``). C1's top failed only its hold goal
+(6.1 ps at FF against 10 ps). The sign-off folders of C1 and C2 were not
+kept, so their area is not given.
 
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 Run     Level   Commit    Stage        WNS ps    TNS ps    Hold   Overflow  DRC     Cells      Area um2
@@ -68,6 +72,11 @@ P3      ECO     81067de   release      +6.5      0         +10.8  0         0   
 T9      tile    64a1fe5   release      +47.2     0         +13.9  0         0       20,081     3,068.8
 A15     top     64a1fe5   release      +24.0     0         +11.3  0         0       37,448     5,421.6
 P4      ECO     64a1fe5   release      +6.5      0         +10.8  0         0       37,539     5,435.5
+B0      tile    4b71113   sign-off     +47.2     0         +13.9  0         0       20,081     3,068.8
+B0      top     4b71113   sign-off     +30.0     0         +10.8  0         0       38,659     5,579.5
+C1      tile    479e961   sign-off     +53.6     0         +12.7  0         0       19,470     --
+C1      top     68ad0de   sign-off     +26.1     0         +6.1   0         0       36,909     --
+C2      tile    5ad5e9c   sign-off     +43.7     0         +11.9  0         0       18,872     3,000.8
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -86,6 +95,7 @@ closure.rst                       T4, A9, A10
 release.rst                       T5, A11, T7, A14, T9, A15, P4, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
 plane_off.rst                     T8, P1, P2, P3, the plane-off ECO
+power_recovery.rst                B0, C1 to C7, release 1.3's power and clocks
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 road_loop_plane_off.rst           road-loop record of release 1.2 (generated)
