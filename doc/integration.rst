@@ -433,15 +433,19 @@ GDS               new, the top holding the new tile
 SPEF              new, for both levels
 SDC               new stand-alone files of both levels, one for each mode
                   and corner
-LEF               new files of both levels, with the size and pins of
-                  release 1.2
+LEF               new files of both levels; the tile's pins moved (below)
 ================  ======================================================
 
-The size and the pin shapes of both LEFs, supply pins included, equal
-those of release 1.2, so the chip's floorplan and its wiring to the pins
-need no change. ``make lef-check`` compares each LEF with a table written
-from release 1.2's LEF of the same level and fails on any difference. The
-obstructions are not compared.
+The plan keeps the size and the pin shapes of both LEFs, supply pins
+included, equal to those of release 1.2, so that the chip's floorplan and
+its wiring to the pins need no change. ``make lef-check`` compares each LEF
+with a table written from release 1.2's LEF of the same level and fails on
+any difference, the obstructions apart. On the tile of run C7 it fails:
+the size is kept, but 211 of 305 pin shapes moved, because the tile's pins
+are placed from its netlist and the lane position gates changed the
+netlist. The top's LEF of C7 was not compared. Until the tile's pins are
+placed from release 1.2's table, the chip takes the tile's pins from the
+new LEF.
 
 The 56 scan chains keep their clocks and ports (section 7). They are
 stitched anew by location, so their lengths can differ from those of

@@ -15,8 +15,7 @@ sooner and with less skew. Run B0 is the before layout: the folded RTL laid
 out with release 1.2's flow unchanged. Runs C1 to C7 are the candidates
 that followed, each built from a commit and judged at placement, after
 routing and by sign-off. The figures of the release layout are those of
-the release run (section 5), which rebuilds C7's layouts from a clean
-clone.
+run C7 (section 5). No release run was made.
 
 2 Before layout (run B0)
 ========================
@@ -209,22 +208,22 @@ as such.
 Run    Commit    Change                           Outcome
 =====  ========  ===============================  ============================================
 C1     68ad0de   trunk, tile tree of BUFx8 to     tile sign-off PASS at 4.749 mW; top sign-off
-               BUFx16f SLVT, recovery stage     FAIL on the hold goal (6.1 ps at FF into the
-                                                SRAMs), top's own 29.03 mW; clock report
-                                                PASS (top 350.2 ps, spread 20.7 ps at SS)
+                 BUFx16f SLVT, recovery stage     FAIL on the hold goal (6.1 ps at FF into the
+                                                  SRAMs), top's own 29.03 mW; clock report
+                                                  PASS (top 350.2 ps, spread 20.7 ps at SS)
 C2     5ad5e9c   small SLVT buffers at both       tile sign-off PASS at 3.748 mW; top 33.2%
-               levels, plane register and       SLVT cells after setup repair, over 32%
-               lane position gates
+                 levels, plane register and       SLVT cells after setup repair, over 32%
+                 lane position gates
 C3     447d33e   top back on BUFx8 to BUFx16f     top SLVT 22.8%, skew 27.5 ps
 C4     5548222   top tree bound 20 ps             skew 21.6 ps, setup +32.7 ps; equivalence
-                                                of both levels proved; flat road loop
-                                                +49.7 ps at SS
+                                                  of both levels proved; flat road loop
+                                                  +49.7 ps at SS
 C5     5027257   merge slot and copy gates        setup +22.2 ps, clock report PASS (top skew
-                                                25.0 ps); gate-level bench and equivalence
-                                                of the routed top FAIL (SRAM clock leaf)
+                                                  25.0 ps); gate-level bench and equivalence
+                                                  of the routed top FAIL (SRAM clock leaf)
 C6     f73aea5   top hold buffers to 16 ps        setup +21.9 ps, hold +16.0 ps
 C7     e206b7c   SRAM leaves on the free tree     setup +23.0 ps, hold +16.0 ps, SLVT 31.1%;
-                                                equivalence of the routed top proved
+                                                  equivalence of the routed top proved
 =====  ========  ===============================  ============================================
 
 In C4's flat timing one boundary net of 0.5 fF (``_1591_``, into
@@ -232,3 +231,47 @@ In C4's flat timing one boundary net of 0.5 fF (``_1591_``, into
 parts, 4.7% off, and the joined-SPEF check failed on it. The difference is
 0.024 fF, about the cap of the tile's pin node, and its cause was not
 found in the time.
+
+5 Results (run C7)
+==================
+
+C7 is commit e206b7c. Its tile gave SIGNOFF PASS. Its top failed sign-off
+on two goals of release 1.3 only: setup 18.1 ps at SS against 20 ps (core
+reset port register to ``u_control.u_table_3.u_ram/ce_in``) and hold
+5.0 ps at FF against 10 ps (``u_control.u_axi.wdata_q[3]`` into
+``u_control.u_table_1.u_ram/wd_in[3]``). Both stand in ``signoff/pending``.
+The flow read +23.0 ps and +16.0 ps on the same layout, so sign-off reads
+the SRAM inputs 5 to 11 ps worse than the flow, in C1 as in C7. The cause
+was not looked for.
+
+The figures before and after are listed below. Power is sign-off's on the
+sustained workload at TT; the top's own figure is its block power less 16
+tiles and the SRAMs with the limits' 10.0 mW. The clock figures are the
+clock report's at SS (top skew also at FF). Cells exclude fill and taps.
+
+=================================  ===========  ===========  ===========  ===========
+Figure                             B0 tile      C7 tile      B0 top       C7 top
+=================================  ===========  ===========  ===========  ===========
+power, mW                          4.632        3.748        29.307 own   26.270 own
+block power_mw                     --           --           132.41       115.24
+core insertion, ps                 252.2        178.0        534.5        368.0
+skew at registers SS / FF, ps      15.6 / 10.6  12.9 / 9.9   33.4 / 23.2  24.7 / 24.7
+flat spread SS / FF, ps            --           --           not run      24.2 / 21.7
+setup at SS (sign-off), ps         +47.2        +43.7        +30.0        +18.1
+hold at FF (sign-off), ps          +13.9        +11.9        +10.8        +5.0
+hold buffers                       1,319        663          2,599        1,609
+clock buffers                      468          492          320          353
+placed cells                       20,081       18,872       38,659       38,062
+=================================  ===========  ===========  ===========  ===========
+
+B0's top skew and insertion are the flow's final report (SRAM clock pins
+counted). The top's own logic is 10.4% under B0's, the tile's power 19.1%
+under, and the block 13.0% under, all within their bounds. The tile's
+clock network fell from 2.34 to 1.63 mW and its hold buffers from 0.26 to
+0.18 mW (breakdown of C2, whose tile C7 keeps).
+
+Not run on C7: the flat road-loop record (C4 read +49.7 ps at SS in flat
+timing, before the merge gates), view accuracy, scan shift, the four-state
+reset check on the netlist, the latency record, the hand-off check and the
+top's LEF check. The tile's LEF check fails (211 of 305 pin shapes moved).
+Equivalence of C7's routed top with the RTL was proved.

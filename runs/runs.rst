@@ -38,7 +38,8 @@ tile's last run, and its record check found 112 excepted endpoints against
 tiles. T6 and A13 are whole runs with ``--record`` on the same layouts.
 Rows B0 and C1 to C7 are release 1.3's before layout and candidates
 (record in ``runs/power_recovery.rst``). C1's top failed only its hold goal
-(6.1 ps at FF against 10 ps). The sign-off folders of C1 and C2 were not
+(6.1 ps at FF against 10 ps), and C7's top its setup and hold goals.
+C3 to C6 were judged by the flow's reports. The sign-off folders of C1 and C2 were not
 kept, so their area is not given.
 
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
@@ -77,6 +78,8 @@ B0      top     4b71113   sign-off     +30.0     0         +10.8  0         0   
 C1      tile    479e961   sign-off     +53.6     0         +12.7  0         0       19,470     --
 C1      top     68ad0de   sign-off     +26.1     0         +6.1   0         0       36,909     --
 C2      tile    5ad5e9c   sign-off     +43.7     0         +11.9  0         0       18,872     3,000.8
+C7      tile    e206b7c   sign-off     +43.7     0         +11.9  0         0       18,872     3,000.8
+C7      top     e206b7c   sign-off     +18.1     0         +5.0   0         0       38,062     5,523.2
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
