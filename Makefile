@@ -110,7 +110,8 @@ $(TILE)/synth/mmtp_tile.v: $(TILE)/synth/inputs.sha256
 	    SYNTH_MARGIN_PS=$(TILE_SYNTH_MARGIN) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE)/reports SYNTH_THREADS=$(THREADS) \
 	    $(SYNTH_CMD),$(TILE)/logs/synth.log)
 
-$(TILE)/floorplan/inputs.sha256: $(TILE)/synth/mmtp_tile.v $(TILE_FLOW) flow/mmtp_tile_floorplan.tcl FORCE
+$(TILE)/floorplan/inputs.sha256: $(TILE)/synth/mmtp_tile.v $(TILE_FLOW) flow/mmtp_tile_floorplan.tcl \
+    tests/cases/release_1_2/mmtp_tile_pins.txt FORCE
 	$(call stamp)
 
 $(TILE)/floorplan/mmtp_tile.odb $(TILE)/floorplan/mmtp_tile.def &: $(TILE)/floorplan/inputs.sha256

@@ -62,24 +62,28 @@ pdngen
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# All pins sit on the edge that faces the bus channel, spread evenly along
-# it, with the clock in the middle.
-set die [[ord::get_db_block] getDieArea]
-set edge_length [ord::dbu_to_microns [$die dx]]
-set clock_x [expr {$edge_length / 2}]
-place_pin -pin_name $clock_port -layer $pin_layer \
-    -location [list $clock_x [ord::dbu_to_microns [$die yMax]]] -force_to_die_boundary
+# Every pin keeps the position and shape that release 1.2 gave it, so that
+# the top's wiring and the chip's tile views stay as they are. The table is
+# the one that the LEF check compares against.
+set block [ord::get_db_block]
+set placed {}
+set table [open $pin_table_file]
+foreach line [split [read $table] \n] {
+    if {![regexp {^PIN (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} continue
+    if {[$block findBTerm $name] eq "NULL"} { error "pin $name of the release 1.2 table is not a port of the tile" }
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend placed $name
+}
+close $table
 
-set signal_ports [lmap port [[ord::get_db_block] getBTerms] {
-    if {[$port getName] eq $clock_port || [$port getSigType] in {POWER GROUND}} continue
+set signal_ports [lmap port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
     $port getName
 }]
-set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPitch]]
-set pin_tracks  [expr {int(0.8 * $edge_length / $track_pitch / ([llength $signal_ports] + 1))}]
-set pin_spacing [expr {$pin_tracks * $track_pitch}]
-set_io_pin_constraint -pin_names $signal_ports -region $pin_edge:*
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_tracks -min_distance_in_tracks \
-    -corner_avoidance 1.0
+set unplaced [lmap name $signal_ports { expr {$name in $placed ? [continue] : $name} }]
+if {[llength $unplaced]} { error "ports missing from the release 1.2 pin table: $unplaced" }
 
 # ----------------------------------------------------------------------------
 # Save
@@ -91,7 +95,7 @@ puts $summary [format "scan netlist area  %10.1f um2" $scan_area]
 puts $summary [format "core               %10.3f x %.3f um" $core_width $core_height]
 puts $summary [format "die                %10.3f x %.3f um" $die_width $die_height]
 puts $summary [format "utilization        %10.1f %%" [expr {100 * $scan_area / ($core_width * $core_height)}]]
-puts $summary [format "signal pins        %10d, %.3f um apart" [llength $signal_ports] $pin_spacing]
+puts $summary [format "pins               %10d, from release 1.2" [llength $placed]]
 close $summary
 report_design_area
 

@@ -15,9 +15,7 @@ set core_sites         1440
 set core_rows          188
 set core_margin        1.08
 
-set pin_edge   top
-set pin_layer  M5
-set clock_port core_clk
+set pin_table_file tests/cases/release_1_2/mmtp_tile_pins.txt
 
 set signal_layers  M2-M5
 set clock_layers   M4-M5
