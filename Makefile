@@ -20,7 +20,7 @@ CORNERS  := SS TT FF
 # Top modules kept whole in synthesis, so that the layout can fence them.
 TOP_KEEP := mmtp_reset_reg mmtp_control mmtp_ingest mmtp_mapper mmtp_broadcast mmtp_merge mmtp_fit mmtp_seg_out
 
-FLOW_COMMON := tools/tools.mk $(PNR_HOOKS) flow/platform.tcl flow/common.tcl
+FLOW_COMMON := tools/tools.mk $(PNR_HOOKS) flow/platform.tcl flow/common.tcl flow/extract.tcl
 FLOW_GATES  := flow/gates.tcl signoff/pending
 TILE_FLOW   := $(FLOW_COMMON) $(FLOW_GATES) flow/scan.tcl flow/mmtp_tile_settings.tcl constraints/mmtp_tile_func.sdc \
                constraints/mmtp_tile_shift.sdc
@@ -28,7 +28,11 @@ TOP_FLOW    := $(FLOW_COMMON) $(FLOW_GATES) flow/scan.tcl flow/mmtp_settings.tcl
                constraints/mmtp_shift.sdc
 TILE_VIEWS  := $(TILE)/views/mmtp_tile.lef $(foreach corner,$(CORNERS),$(TILE)/views/mmtp_tile_$(corner).lib)
 
-LAYOUT_ENV  = DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE)
+# Routed stages take their parasitics from sign-off's extractor, the
+# installed OpenROAD's, which the layout tool runs on a DEF by this command.
+EXTRACT_CMD := openroad -exit flow/extract.tcl
+
+LAYOUT_ENV  = DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE) EXTRACT_CMD="$(EXTRACT_CMD)"
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(call LAYOUT_ENV,$(1),$(2)) STAGE=$(3) openroad -exit flow/picture.tcl
 CHECK_CMD   = QT_QPA_PLATFORM=offscreen $(call LAYOUT_ENV,$(1),$(2)) STAGE=$(3) openroad -exit flow/check_floorplan.tcl
 

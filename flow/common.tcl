@@ -125,6 +125,19 @@ proc lift_scan_enable {} {
     set_mode func
 }
 
+# Parasitics of a routed stage come from sign-off's extractor and rules, run
+# on the stage's DEF by EXTRACT_CMD. The router's own extraction read the
+# top's long nets and clock trunks up to 13 ps faster than sign-off did.
+proc extract_layout {spef} {
+    set def [file rootname $spef]_wires.def
+    write_def $def
+    set ::env(EXTRACT_DEF)  $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec {*}$::env(EXTRACT_CMD) >@ stdout 2>@ stderr
+    file delete $def
+    read_parasitics $spef
+}
+
 # The same SPEF serves every scene, since ASAP7 has one set of extraction
 # rules.
 proc read_parasitics {spef} {

@@ -9,12 +9,9 @@ source flow/${design}_settings.tcl
 open_layout_stage route
 
 proc extract_corners {} {
-    global platform_dir build_dir design
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set spef $build_dir/eco/$design.spef
-    file mkdir [file dirname $spef]
-    write_spef $spef
-    read_parasitics $spef
+    global build_dir design
+    file mkdir $build_dir/eco
+    extract_layout $build_dir/eco/$design.spef
 }
 
 # ----------------------------------------------------------------------------

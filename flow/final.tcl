@@ -27,10 +27,7 @@ write_verilog $build_dir/final/$design.v
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/final/$design.spef
-write_spef $spef
-read_parasitics $spef
+extract_layout $build_dir/final/$design.spef
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -42,12 +42,18 @@ run_hook power_pricing
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 recovery_line "sizes recovered"
 
+# The extraction of the routed repair below reads some long nets faster than
+# sign-off, so the margins are first met here on the eco stage's parasitics.
+if {[info exists recover_hold_margin]} { set hold_margin $recover_hold_margin }
+repair_timing -setup -setup_margin $recover_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+recovery_line "margins repaired"
+
 # ----------------------------------------------------------------------------
 # Routing and repair
 # ----------------------------------------------------------------------------
 # The changed nets are routed and extracted again, and hold is repaired,
 # round by round.
-if {[info exists recover_hold_margin]} { set hold_margin $recover_hold_margin }
 run_hook power_recovery
 read_tree_constraints
 recovery_line recovered
@@ -56,10 +62,7 @@ recovery_line recovered
 # Save and report
 # ----------------------------------------------------------------------------
 save_stage recover
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/recover/$design.spef
-write_spef $spef
-read_parasitics $spef
+extract_layout $build_dir/recover/$design.spef
 recovery_line extracted
 report_stage recover
 report_clock_figures recover $layout_corners
