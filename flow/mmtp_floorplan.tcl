@@ -49,28 +49,27 @@ set needed     [expr {($cell_area + $sram_area) / $target_utilization}]
 set low_tiles  [tcl::mathfunc::max [llength [lindex $tile_rows 0 1]] [llength [lindex $tile_rows 1 1]]]
 set high_tiles [tcl::mathfunc::max [llength [lindex $tile_rows 2 1]] [llength [lindex $tile_rows 3 1]]]
 
-# The strip and the two hub arms widen together from 60% of their first
-# estimates until the regions give the needed area, so that the regions
-# come out at the target utilization. The outline then follows from the tile
-# rows and the notch shares.
-set scale 0.6
-for {set round 0} {$round < 200} {incr round} {
-    set strip     [snap [expr {$strip_width * $scale}] 0.54]
-    set arm_west  [snap [expr {$hub_arm_west * $scale}] 0.54]
-    set arm_north [snap [expr {$hub_arm_north * $scale}] 0.54]
-    set die_width [expr {max(($strip + $arm_west + $low_tiles * $tile_width + ($low_tiles + 1) * $tile_gap)
-                             / (1 - $notch_width_share),
-                             $strip + $high_tiles * ($tile_width + $tile_gap) + $edge_margin)}]
-    set die_height [expr {max(($edge_margin + 2 * $tile_height + $channel_width - $arm_north) / $notch_height_share,
-                              ($arm_north + $tile_gap + 2 * $tile_height + $channel_width + $edge_margin)
-                              / (1 - $notch_height_share))}]
-    set die_width    [snap $die_width 0.54]
-    set die_height   [snap $die_height 0.54]
-    set notch_width  [floor_to [expr {$notch_width_share * $die_width}] 0.54]
-    set notch_height [floor_to [expr {$notch_height_share * $die_height}] 0.54]
-    set region_area  [expr {$strip * $die_height + $arm_west * ($notch_height + $arm_north) + $arm_north * $notch_width}]
-    if {$region_area >= $needed} break
-    set scale [expr {$scale * 1.005}]
+# The outline follows from the frozen region widths, the tile rows and the
+# notch shares. A netlist that needs more than one point over the target
+# utilization in the regions stops the floorplan, since the outline may not
+# grow.
+set strip     $strip_width
+set arm_west  $hub_arm_west
+set arm_north $hub_arm_north
+set die_width [expr {max(($strip + $arm_west + $low_tiles * $tile_width + ($low_tiles + 1) * $tile_gap)
+                         / (1 - $notch_width_share),
+                         $strip + $high_tiles * ($tile_width + $tile_gap) + $edge_margin)}]
+set die_height [expr {max(($edge_margin + 2 * $tile_height + $channel_width - $arm_north) / $notch_height_share,
+                          ($arm_north + $tile_gap + 2 * $tile_height + $channel_width + $edge_margin)
+                          / (1 - $notch_height_share))}]
+set die_width    [snap $die_width 0.54]
+set die_height   [snap $die_height 0.54]
+set notch_width  [floor_to [expr {$notch_width_share * $die_width}] 0.54]
+set notch_height [floor_to [expr {$notch_height_share * $die_height}] 0.54]
+set region_area  [expr {$strip * $die_height + $arm_west * ($notch_height + $arm_north) + $arm_north * $notch_width}]
+if {($cell_area + $sram_area) / $region_area > $target_utilization + 0.01} {
+    error [format "the scan netlist and SRAMs need %.1f um2, over %.0f%% of the frozen regions' %.1f um2" \
+        [expr {$cell_area + $sram_area}] [expr {100 * ($target_utilization + 0.01)}] $region_area]
 }
 set inner_x   [expr {$die_width - $notch_width}]
 

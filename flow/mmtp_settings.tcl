@@ -12,11 +12,13 @@ set target_utilization 0.62
 set notch_width_share  0.35
 set notch_height_share 0.40
 
-# First estimates of the region widths. All three are scaled together until
-# the hub and the west strip hold the top's cells and SRAMs at the target.
-set strip_width    22.0
-set hub_arm_west   13.0
-set hub_arm_north  22.0
+# Region widths of the frozen outline. They were scaled together from first
+# estimates of 22, 13 and 22 um until the hub and the west strip held the
+# top's cells and SRAMs at the target, and give the die of 469.80 x 245.16 um
+# that chip integration holds since release 1.1.
+set strip_width    21.06
+set hub_arm_west   12.42
+set hub_arm_north  21.06
 
 set channel_width 8.0
 set tile_gap      8.0
