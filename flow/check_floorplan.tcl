@@ -18,7 +18,7 @@ source flow/${design}_settings.tcl
 # Figures from the specification and the locked limits. The settings and the
 # layout are both held to them.
 set targets {
-    mmtp_tile {utilization 0.70 top_layer M5 supply_layer M5 pin_edge north}
+    mmtp_tile {utilization 0.70 top_layer M5 supply_layer M5 pin_edge north clock_port core_clk}
     mmtp      {utilization 0.62 top_layer M7 supply_layer M9}
 }
 set target [dict get $targets $design]
@@ -335,7 +335,7 @@ if {$design eq "mmtp"} {
     }
     verdict [expr {![llength $wrong]}] "pins: all on the channel edge" \
         [expr {[llength $wrong] ? [join [lrange $wrong 0 4] {, }] : [dict get $target pin_edge]}]
-    lassign [pin_box $clock_port] x0 y0 x1 y1
+    lassign [pin_box [dict get $target clock_port]] x0 y0 x1 y1
     set offset [expr {abs(($x0 + $x1) / 2 - [um [$die xMax]] / 2) / [um [$die dx]]}]
     verdict [expr {$offset < 0.05}] "pins: clock near the middle" [format "%.1f%% of the edge off centre" [expr {100 * $offset}]]
 }
