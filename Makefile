@@ -372,7 +372,7 @@ FLAT_PARTS := $(CHECKS)/flat_spef/mmtp_flat_parts.tsv
 
 $(FLAT_SPEF) $(FLAT_PARTS) &: $(TOP)/final/mmtp.odb $(TILE)/final/mmtp_tile.odb checks/stitch_spef.py
 	$(call logged,$(PYTHON) checks/stitch_spef.py --top $(TOP)/final/mmtp.spef --tile $(TILE)/final/mmtp_tile.spef \
-	    --cell mmtp_tile --out $(FLAT_SPEF) --parts $(FLAT_PARTS),$(CHECKS)/logs/stitch_spef.log)
+	    --cell mmtp_tile --tile-netlist $(TILE)/final/mmtp_tile.v --out $(FLAT_SPEF) --parts $(FLAT_PARTS),$(CHECKS)/logs/stitch_spef.log)
 
 flat_sdc = $(HANDOFF)/mmtp/mmtp_func_$(1).sdc
 

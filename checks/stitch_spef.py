@@ -26,6 +26,7 @@ def parse_arguments():
     parser.add_argument("--top", required=True, help="SPEF of the top")
     parser.add_argument("--tile", required=True, help="SPEF of the tile")
     parser.add_argument("--cell", required=True, help="master name of the tile in the top")
+    parser.add_argument("--tile-netlist", required=True, help="Verilog netlist of the tile")
     parser.add_argument("--out", required=True, help="flat SPEF to write")
     parser.add_argument("--parts", required=True, help="table of the joined nets and their parts")
     return parser.parse_args()
@@ -191,12 +192,30 @@ class Spef:
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
+# The extractor writes no net for a port that the tile never reads. Such a
+# port is taken as a net without parasitics, but only where the tile's
+# netlist names the bit nowhere outside the port declarations.
+def unread_ports(path, ports):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise StitchError(f"cannot read {path} ({error.strerror})")
+    header = text.find(");")
+    if not text.lstrip().startswith("module") or header < 0:
+        raise StitchError(f"{path}: no module header")
+    body = re.sub(r"^\s*(input|output|inout)\b[^;]*;", "", text[header + 2:], flags=re.M)
+    names = set(re.findall(r"[A-Za-z_][\w$]*(?:\[\d+\])?", body))
+    return {port for port in ports if port not in names and port.partition("[")[0] not in names}
+
+
 # In the tile's own file a port node is a bare name. The template writes it
 # as *0:port (name maps start at 1), so that one substitution per instance
 # moves every index and names the instance pin.
 class Tile:
-    def __init__(self, path, cell):
+    def __init__(self, path, cell, unread):
         self.cell = cell
+        self.unread = []
         self.spef = Spef(path)
         if 0 in self.spef.names:
             self.spef.fail("name map holds index 0")
@@ -213,9 +232,17 @@ class Tile:
                 self.spef.fail(f"port {ports[0]} has a second net *{net.index}", net.number)
             net.last_sub = last_subnode(net)
             self.port_nets[ports[0]] = net
+        indexes = {name: index for index, name in self.spef.names.items()}
         for port in self.spef.ports:
-            if port not in self.port_nets:
+            if port in self.port_nets:
+                continue
+            if port not in unread or port not in indexes:
                 raise StitchError(f"{path}: port {port} has no net with exactly one *P")
+            net = Net(indexes[port], "0", 0)
+            net.conns.append(["*P", f"*{indexes[port]}", self.spef.ports[port]])
+            net.last_sub = 0
+            self.port_nets[port] = net
+            self.unread.append(port)
         self.inner_count = len(self.templates)
         self.templates = "".join(self.templates)
 
@@ -372,7 +399,10 @@ def joined_net(net, join, tile, offsets, moved):
 # ----------------------------------------------------------------------------
 def stitch(args):
     started = time.time()
-    tile = Tile(args.tile, args.cell)
+    probe = Spef(args.tile)
+    probe.handle.close()
+    tile_ports = probe.ports
+    tile = Tile(args.tile, args.cell, unread_ports(args.tile_netlist, tile_ports))
     top = Spef(args.top)
     for key in SAME_HEADER:
         if top.header.get(key) != tile.spef.header.get(key):
@@ -463,6 +493,8 @@ def stitch(args):
               f"{nets} tile nets and {joined} joined port nets each")
     left = [f"{top.names[instance]}/{port}" for instance in instances for port in sorted(kept[instance])]
     print(f"stitch: {len(left)} tile ports left as nets of their instance" + (": " + " ".join(left) if left else ""))
+    print(f"stitch: {len(tile.unread)} tile ports unread in the tile, with no parasitics" +
+          (": " + " ".join(tile.unread) if tile.unread else ""))
     print(f"stitch: wrote {args.out} and {args.parts} in {time.time() - started:.0f} s")
 
 
