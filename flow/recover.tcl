@@ -64,6 +64,24 @@ recovery_line recovered
 save_stage recover
 extract_layout $build_dir/recover/$design.spef
 recovery_line extracted
+
+# ----------------------------------------------------------------------------
+# Closing rounds
+# ----------------------------------------------------------------------------
+# The routed repair times on the router's own extraction, which can leave a
+# few ends under the margins on sign-off's parasitics. Each round repairs
+# those ends on the extracted parasitics and routes the edits.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[worst_slack -max] >= $recover_setup_margin && [worst_slack -min] >= $hold_margin} break
+    run_hook open_edits
+    repair_timing -setup -setup_margin $recover_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    run_hook route_edits
+    read_tree_constraints
+    save_stage recover
+    extract_layout $build_dir/recover/$design.spef
+    recovery_line "closing round $round"
+}
 report_stage recover
 report_clock_figures recover $layout_corners
 
