@@ -47,6 +47,14 @@ proc hook_power_recovery {} {
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
 
+# The closing rounds' edits: the first call opens an incremental session,
+# and the detailed call places and routes the edits and extracts.
+proc hook_open_edits {} {
+    follow_edits
+}
+proc hook_route_edits {} {
+    follow_edits -detailed
+}
 # The router's own check and a trace of the wiring on the filled layout
 proc hook_final_checks {} {
     set markers_file $::report_dir/final_violations.rpt
