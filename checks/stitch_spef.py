@@ -343,6 +343,10 @@ def scan_top(path, cell):
 
 
 # The pin's own node keeps one ground cap, the sum of both files' caps on it.
+# A coupling at the pin of a cell inside the tile is written as a ground cap
+# on that pin. Flat, the pin lies on the tile's inner net, not on the joined
+# top net, and OpenSTA dropped such couplings (0.069 fF of 0.738 fF on _1285_
+# in run D3, whose extractor puts couplings on pin nodes).
 def joined_net(net, join, tile, offsets, moved):
     total = float(net.total)
     conns = [" ".join(fields) for fields in net.conns if not tile_pin(fields, tile.cell)]
@@ -363,9 +367,13 @@ def joined_net(net, join, tile, offsets, moved):
         for fields in part.conns:
             if fields[0] != "*P":
                 conns.append(" ".join([fields[0], place(fields[1])] + fields[2:]))
+        own_pins = {fields[1] for fields in part.conns if fields[0] == "*I"}
         for fields in part.caps:
             nodes = [place(node) for node in fields[1:-1]]
-            if len(nodes) == 2:
+            pin_nodes = [place(node) for node in fields[1:-1] if node in own_pins]
+            if len(nodes) == 2 and pin_nodes:
+                grounds.append([pin_nodes[0], fields[-1]])
+            elif len(nodes) == 2:
                 couplings.append(nodes + [fields[-1]])
             elif fields[1] == port:
                 pin_caps[nodes[0]] = pin_caps.get(nodes[0], 0.0) + float(fields[-1])
