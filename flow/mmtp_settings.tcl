@@ -177,8 +177,8 @@ set route_setup_margin 15
 # Power recovery
 # ----------------------------------------------------------------------------
 # Setup slack above the floor of 20 ps is given to power. The hold buffers
-# are put back to 16 ps, because sign-off read hold into the SRAMs' write
-# data 5 ps under the flow's figure (6.1 ps against 11.2 ps at FF, trial run
-# C1), below the hold goal of 10 ps.
+# are put back to 12 ps, 2 ps over the hold goal. The flow's extraction is
+# sign-off's, and run D3's hold read +16.0 ps in the flow and +15.5 ps at
+# sign-off, where run C1's laypnr extraction had read 11.2 ps against 6.1.
 set recover_setup_margin 20
-set recover_hold_margin  16
+set recover_hold_margin  12

@@ -65,6 +65,15 @@ save_stage recover
 extract_layout $build_dir/recover/$design.spef
 recovery_line extracted
 
+# The routed repair sized cells by its own extraction, so spare setup slack
+# is given to power once more on the extracted parasitics.
+run_hook open_edits
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+run_hook route_edits
+read_tree_constraints
+extract_layout $build_dir/recover/$design.spef
+recovery_line "sizes recovered again"
+
 # ----------------------------------------------------------------------------
 # Closing rounds
 # ----------------------------------------------------------------------------
