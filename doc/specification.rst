@@ -599,8 +599,9 @@ and its next value are both zero, when a load would not change it.
 The top's clock gates are listed below. The core registers
 (``u_control.u_regs``) gate the plane and threshold registers, which change
 only on a register-bus write or in reset. The merge (``u_merge``) gates each
-tile's slot (``slot_q``) and its stage 2 copy (``first_q``). The event
-counters and the merge's later stages are clocked in every cycle.
+tile's slot (``slot_q``) and its stage 2 copy (``first_q``), and the stage 3
+leads (``lead_q``) and trails (``trail_q``). The event counters, the merge's
+rank bits and its output queue are clocked in every cycle.
 
 =============  ======================  ========================================
 Gate           Count                   Enable
@@ -616,6 +617,8 @@ THRESH         1                       a write of THRESH, or the registered
 merge slot     16, one per tile        a bit set in the tile's candidate
                                        input or in the slot
 merge copy     16, one per tile        a bit set in the slot or in the copy
+merge lead     4, one per place        a bit set in any copy or in the lead
+merge trail    3, one per place        a bit set in any slot or in the trail
 =============  ======================  ========================================
 
 Each enable in the core registers is the load condition that the registers
@@ -626,7 +629,10 @@ same cycles. The reset is part of the enable because it is synchronous.
 A tile's candidate is zero except in the two output cycles after a crossing
 closes. The merge's slot and copy clocks are held only while the register
 and its next value are both zero, so the register holds the value that a
-load would give in every cycle.
+load would give in every cycle. A lead is the OR of the copies that its
+place picks, and a trail that of the slots, so each is zero while every
+copy, or every slot, is zero. Their clocks are held only then and while
+the register is zero.
 
 8 Floorplan
 ===========

@@ -150,26 +150,63 @@ module mmtp_merge
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A lead is nonzero only while some slot 0 copy is, and a trail only while
+  // some slot is. Each register is clocked only then or while it still holds
+  // a nonzero value, so it always holds what an ungated load would give.
+  candidate_t lead_next [PICKS];
+  candidate_t trail_next [PICKS-1];
+  logic       first_busy;
+  logic       slot_busy;
+
+  always_comb begin
     for (int k = 0; k < PICKS; k++) begin
-      candidate_t lead;
-      lead = '0;
+      lead_next[k] = '0;
       for (int t = 0; t < NUM_TILES; t++) begin
         if (picked[k][t]) begin
-          lead = lead | first_q[t];
+          lead_next[k] = lead_next[k] | first_q[t];
         end
       end
-      lead_q[k] <= lead;
     end
     for (int k = 0; k < PICKS - 1; k++) begin
-      candidate_t trail;
-      trail = '0;
+      trail_next[k] = '0;
       for (int t = 0; t < NUM_TILES; t++) begin
         if (picked[k][t]) begin
-          trail = trail | slot_q[t];
+          trail_next[k] = trail_next[k] | slot_q[t];
         end
       end
-      trail_q[k] <= trail;
+    end
+  end
+
+  assign first_busy = |first_q;
+  assign slot_busy  = |slot_q;
+
+  for (genvar k = 0; k < PICKS; k++) begin : g_lead
+    logic lead_clk;
+
+    mmtp_clock_gate u_lead_gate (
+      .clk         (core_clk),
+      .enable      (first_busy || (|lead_q[k])),
+      .test_enable (scan_en),
+      .gated_clk   (lead_clk)
+    );
+
+    always_ff @(posedge lead_clk) begin
+      lead_q[k] <= lead_next[k];
+    end
+  end
+
+  for (genvar k = 0; k < PICKS - 1; k++) begin : g_trail
+    logic trail_clk;
+
+    mmtp_clock_gate u_trail_gate (
+      .clk         (core_clk),
+      .enable      (slot_busy || (|trail_q[k])),
+      .test_enable (scan_en),
+      .gated_clk   (trail_clk)
+    );
+
+    always_ff @(posedge trail_clk) begin
+      trail_q[k] <= trail_next[k];
     end
   end
 
