@@ -55,14 +55,14 @@ CLOCK_INPUTS := $(CLOCK_TILE_DIR)/final/mmtp_tile.def $(CLOCK_TOP_DIR)/final/mmt
 
 # The tables of an earlier run are removed first, so that a part that fails
 # now cannot pass on an old figure.
-clock-report: $(CLOCK_INPUTS) checks/clock_report.tcl
+clock-report: $(CLOCK_INPUTS) checks/clock_report.tcl signoff/pending
 	@rm -rf $(CLOCK_PARTS) $(CLOCK_OUT)/clock_report.txt
 	$(call clock_part,$(call CLOCK_LEVEL_CMD,mmtp_tile,$(CLOCK_TILE_DIR)),$(CLOCK_OUT)/logs/level_mmtp_tile.log)
 	$(call clock_part,$(call CLOCK_LEVEL_CMD,mmtp,$(CLOCK_TOP_DIR)),$(CLOCK_OUT)/logs/level_mmtp.log)
 	$(call clock_part,$(call CLOCK_FLAT_CMD,SS),$(CLOCK_OUT)/logs/flat_SS.log)
 	$(call clock_part,$(call CLOCK_FLAT_CMD,FF),$(CLOCK_OUT)/logs/flat_FF.log)
 	$(call logged,$(CLOCK_REPORT_CMD),$(CLOCK_OUT)/logs/report.log)
-	@grep -E "^(PASS|FAIL)" $(CLOCK_OUT)/clock_report.txt
+	@grep -E "^(PASS|FAIL|PENDING)" $(CLOCK_OUT)/clock_report.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree picture

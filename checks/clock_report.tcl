@@ -29,6 +29,20 @@ set bounds {
 # Registers listed at each end of a range
 set end_count 5
 
+# A bound that is missed may stand in signoff/pending as a row keyed
+# clock-report-LEVEL-NAME-CORNER whose reason starts with the figure. The
+# verdict is then PENDING while the figure is exactly that, and FAIL once
+# the bound is met or the figure moves.
+proc pending_reasons {} {
+    set rows {}
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(clock-report-\S+)\s+(.*)$} [string trim $line] -> key reason]} { dict set rows $key $reason }
+    }
+    close $handle
+    return $rows
+}
+
 # sta's with_output_to_variable runs its body in its own scope and hides
 # errors, so the arrival report is captured through this instead.
 proc captured {args} {
@@ -229,6 +243,7 @@ proc end_lines {title registers} {
 
 proc report_part {} {
     global corners bounds
+    set pending [pending_reasons]
     set lines {}
     set verdicts {}
     set figures {}
@@ -331,12 +346,26 @@ proc report_part {} {
     foreach {level name corner bound} $bounds {
         set label [format "%-9s %-9s at %s" $level $name $corner]
         if {![dict exists $figures $level $name $corner]} {
-            lappend verdicts [format "FAIL  %s  not computed, bound %d ps" $label $bound]
+            lappend verdicts [format "FAIL    %s  not computed, bound %d ps" $label $bound]
             continue
         }
         set value [dict get $figures $level $name $corner]
         set verdict [expr {$value <= $bound ? "PASS" : "FAIL"}]
-        lappend verdicts [format "%s  %s %7.1f ps, bound %d ps" $verdict $label $value $bound]
+        set key clock-report-$level-$name-$corner
+        set note ""
+        if {[dict exists $pending $key]} {
+            set listed [lindex [dict get $pending $key] 0]
+            if {$verdict eq "PASS"} {
+                set note ", pending row $key lists a miss: remove the row"
+                set verdict FAIL
+            } elseif {$listed eq [format %.1f $value]} {
+                set note ", listed in signoff/pending"
+                set verdict PENDING
+            } else {
+                set note ", pending row $key lists $listed ps"
+            }
+        }
+        lappend verdicts [format "%-7s %s %7.1f ps, bound %d ps%s" $verdict $label $value $bound $note]
     }
     lappend lines {*}$verdicts
     return [list $lines [llength [lsearch -all $verdicts FAIL*]]]
