@@ -11,6 +11,10 @@ open_layout_stage groute
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64
+
+# Rings of wire that the router leaves are opened before the gates count
+# them as wiring faults.
+run_hook route_finish
 check_placement
 
 # ----------------------------------------------------------------------------
