@@ -47,6 +47,26 @@ proc hook_power_recovery {} {
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
 
+# Markers and rings of wire left after detailed routing. finish_route left
+# a ring on the top's clock net clknet_leaf_34_core_clk (M1) in run D5, so a
+# net that check_wiring still finds in a loop is routed again from scratch.
+proc hook_route_finish {} {
+    puts "route_finish: [finish_route] markers left"
+    tee -variable text { check_wiring }
+    set looped {}
+    foreach line [split $text \n] {
+        if {[regexp {^Loop (\S+) } $line -> name]} { lappend looped $name }
+    }
+    if {![llength $looped]} return
+    global_route -start_incremental
+    foreach name [lsort -unique $looped] {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::report_dir/route_drc.rpt
+    puts "route_finish: routed again [join [lsort -unique $looped] { }]"
+}
 # The closing rounds' edits: the first call opens an incremental session,
 # and the detailed call places and routes the edits and extracts.
 proc hook_open_edits {} {
