@@ -130,8 +130,8 @@ module mmtp_merge
   // behind a slot 0 that did, and the one behind the fourth never can. Each
   // place is taken by exactly one tile, so the OR below is a plain select.
   logic [NUM_TILES-1:0] picked [PICKS];
-  candidate_t           lead_q [PICKS];
-  candidate_t           trail_q [PICKS-1];
+  candidate_t [PICKS-1:0] lead_q;
+  candidate_t [PICKS-2:0] trail_q;
 
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
