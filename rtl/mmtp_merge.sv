@@ -130,8 +130,8 @@ module mmtp_merge
   // behind a slot 0 that did, and the one behind the fourth never can. Each
   // place is taken by exactly one tile, so the OR below is a plain select.
   logic [NUM_TILES-1:0] picked [PICKS];
-  candidate_t [PICKS-1:0] lead_q;
-  candidate_t [PICKS-2:0] trail_q;
+  candidate_t           lead_q [PICKS];
+  candidate_t           trail_q [PICKS-1];
 
   always_comb begin
     for (int t = 0; t < NUM_TILES; t++) begin
@@ -180,34 +180,42 @@ module mmtp_merge
   assign first_busy = |first_q;
   assign slot_busy  = |slot_q;
 
+  // Each lead and trail is a register of its own generate block, because
+  // elements of one array on different clocks read as a memory.
   for (genvar k = 0; k < PICKS; k++) begin : g_lead
-    logic lead_clk;
+    logic       lead_clk;
+    candidate_t lead;
 
     mmtp_clock_gate u_lead_gate (
       .clk         (core_clk),
-      .enable      (first_busy || (|lead_q[k])),
+      .enable      (first_busy || (|lead)),
       .test_enable (scan_en),
       .gated_clk   (lead_clk)
     );
 
     always_ff @(posedge lead_clk) begin
-      lead_q[k] <= lead_next[k];
+      lead <= lead_next[k];
     end
+
+    assign lead_q[k] = lead;
   end
 
   for (genvar k = 0; k < PICKS - 1; k++) begin : g_trail
-    logic trail_clk;
+    logic       trail_clk;
+    candidate_t trail;
 
     mmtp_clock_gate u_trail_gate (
       .clk         (core_clk),
-      .enable      (slot_busy || (|trail_q[k])),
+      .enable      (slot_busy || (|trail)),
       .test_enable (scan_en),
       .gated_clk   (trail_clk)
     );
 
     always_ff @(posedge trail_clk) begin
-      trail_q[k] <= trail_next[k];
+      trail <= trail_next[k];
     end
+
+    assign trail_q[k] = trail;
   end
 
   // --------------------------------------------------------------------------
