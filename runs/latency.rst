@@ -10,7 +10,7 @@ Latency Report
 ======
 
 Every run of the top's bench was simulated from RTL, with the design's files
-and the bench's own, at commit 3beadd0 (clean work tree) on 2026-12-24 07:27
+and the bench's own, at commit 4c4a996 (clean work tree) on 2026-12-25 07:05
 UTC. Latency is the bench's count of core cycles from a crossing's last hit
 at the input ports to its last segment word at the output ports, and must be
 at most 40 cycles in every run.
@@ -31,6 +31,7 @@ Run               Worst cycles  Crossing  Bench  Result
 ``resets_core``   35            1695      pass   pass
 ``resets_ctrl``   35            1692      pass   pass
 ``resets_both``   35            1695      pass   pass
+``plane_off``     35            1730      pass   pass
 ================  ============  ========  =====  ======
 
 2 Latency
@@ -55,4 +56,4 @@ Hits   Cycles  Hits per cycle  Required
 4 Result
 ========
 
-PASS: 11 runs, worst latency 35 of 40 cycles, 8 hits per cycle sustained
+PASS: 12 runs, worst latency 35 of 40 cycles, 8 hits per cycle sustained

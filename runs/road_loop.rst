@@ -12,8 +12,8 @@ Road-Loop Report
 Each road loop runs from a road's mask and sum registers back to the same
 road's, inside one tile instance. Its worst path is taken from the flat
 timing of the routed top, with all 16 instances linked to the tile's
-netlist. The record was written at commit 3beadd0 (clean work tree) on
-2026-12-24 07:16 UTC.
+netlist. The record was written at commit 4c4a996 (clean work tree) on
+2026-12-25 06:48 UTC.
 
 The flat timing reports read are listed below.
 
@@ -31,46 +31,46 @@ The worst road-loop path of each instance and corner is listed below. Its
 cells include the start and end registers, and the SLVT share is taken over
 those cells. Every slack must be above zero.
 
-=============  ======  ========  =====  =====  ========================================  ==================================================
-Instance       Corner  Slack ps  Cells  SLVT   Start register                            End register
-=============  ======  ========  =====  =====  ========================================  ==================================================
-``u_tile_0``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_1``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_2``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_3``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_4``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_5``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_6``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_7``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_8``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_9``   SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_10``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_11``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_12``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_13``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_14``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_15``  SS      +51.7     14     28.6%  ``g_road[12].u_road.mask[5]$_SDFF_PP0_``  ``g_road[12].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
-``u_tile_0``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_1``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_2``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_3``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_4``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_5``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_6``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_7``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_8``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_9``   FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_10``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_11``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_12``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_13``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_14``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-``u_tile_15``  FF      +352.1    17     76.5%  ``g_road[0].u_road.mask[0]$_SDFF_PP0_``   ``g_road[0].u_road.sum_h[8]$_SDFF_PP0_``
-=============  ======  ========  =====  =====  ========================================  ==================================================
+=============  ======  ========  =====  =====  =======================================  =================================================
+Instance       Corner  Slack ps  Cells  SLVT   Start register                           End register
+=============  ======  ========  =====  =====  =======================================  =================================================
+``u_tile_0``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_1``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_2``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_3``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_4``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_5``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_6``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_7``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_8``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_9``   SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_10``  SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_11``  SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_12``  SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_13``  SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_14``  SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_15``  SS      +68.0     16     37.5%  ``g_road[6].u_road.mask[5]$_SDFF_PP0_``  ``g_road[6].u_road.g_stereo.sum_u[6]$_SDFF_PP0_``
+``u_tile_0``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_1``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_2``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_3``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_4``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_5``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_6``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_7``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_8``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_9``   FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_10``  FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_11``  FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_12``  FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_13``  FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_14``  FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+``u_tile_15``  FF      +359.9    15     53.3%  ``g_road[5].u_road.mask[2]$_SDFF_PP0_``  ``g_road[5].u_road.sum_h[8]$_SDFF_PP0_``
+=============  ======  ========  =====  =====  =======================================  =================================================
 
-The worst loop is that of ``u_tile_0`` at SS, at +51.7 ps.
+The worst loop is that of ``u_tile_0`` at SS, at +68.0 ps.
 
 3 Result
 ========
 
-PASS: all 32 road loops have positive slack at SS and FF
+PASS: all 32 road loops have over 25 ps of slack at SS and positive slack at FF
