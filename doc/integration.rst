@@ -433,19 +433,16 @@ GDS               new, the top holding the new tile
 SPEF              new, for both levels
 SDC               new stand-alone files of both levels, one for each mode
                   and corner
-LEF               new files of both levels; the tile's pins moved (below)
+LEF               new files of both levels, with release 1.2's size and pins
 ================  ======================================================
 
-The plan keeps the size and the pin shapes of both LEFs, supply pins
-included, equal to those of release 1.2, so that the chip's floorplan and
-its wiring to the pins need no change. ``make lef-check`` compares each LEF
-with a table written from release 1.2's LEF of the same level and fails on
-any difference, the obstructions apart. On the tile of run C7 it fails:
-the size is kept, but 211 of 305 pin shapes moved, because the tile's pins
-are placed from its netlist and the lane position gates changed the
-netlist. The top's LEF of C7 was not compared. Until the tile's pins are
-placed from release 1.2's table, the chip takes the tile's pins from the
-new LEF.
+The size and the pin shapes of both LEFs, supply pins included, are those
+of release 1.2, so that the chip's floorplan and its wiring to the pins need
+no change. The tile's pins are placed from a table written from release
+1.2's tile LEF, and the top's outline is held at 469.80 x 245.16 um. ``make
+lef-check`` compares each LEF with the table of release 1.2's LEF of the
+same level and fails on any difference, the obstructions apart. It passes
+on both levels of release 1.3 (305 pin shapes in the tile, 464 at the top).
 
 The 56 scan chains keep their clocks and ports (section 7). They are
 stitched anew by location, so their lengths can differ from those of
@@ -468,5 +465,25 @@ so the gated registers shift in mode shift as before. A gate holds the
 clock only in cycles in which a load would not change its register, so no
 register value changes for firmware or for the tables.
 
-The insertion delays of both clocks at each corner are listed in
-``runs/power_recovery.rst``, section 3.
+The insertion delays of release 1.3 are listed below: the mean arrival at
+the block's own registers after the edge at its clock pin, midway between
+early and late, from the final layout's clock report of run D7 (commit
+4c4a996), with the tile's own tree behind its clock pin.
+
+=============================  =========  =========  =========
+Clock                          SS (ps)    TT (ps)    FF (ps)
+=============================  =========  =========  =========
+core_clk, top's registers      352.2      273.9      232.8
+ctrl_clk, top's registers      359.2      268.0      217.0
+core_clk, tile clock pins      204.1 to   159.6 to   135.1 to
+                               212.2      166.8      142.8
+core_clk, tile's own tree      150.3      113.5      93.5
+=============================  =========  =========  =========
+
+Sign-off's extraction reads the routed top's core tree later than the
+layout's own estimate did, more so at FF. The project's clock report gives
+the flat spread of core arrival over the tile port registers and the top
+registers that face them (``runs/power_recovery.rst``, section 7). It lies
+over the plan's bound of 25 ps at run D7, with the figures in
+``signoff/pending``, and the chip's budgets for the block's ports are those
+of section 2, counted from the mean above.

@@ -600,7 +600,7 @@ The top's clock gates are listed below. The core registers
 (``u_control.u_regs``) gate the plane and threshold registers, which change
 only on a register-bus write or in reset. The merge (``u_merge``) gates each
 tile's slot (``slot_q``) and its stage 2 copy (``first_q``), and the stage 3
-leads (``lead_q``) and trails (``trail_q``). The event counters, the merge's
+leads (``g_lead[k].lead``) and trails (``g_trail[k].trail``). The event counters, the merge's
 rank bits and its output queue are clocked in every cycle.
 
 =============  ======================  ========================================

@@ -36,9 +36,19 @@ two checks only: its levels check found the tile's GDS rewritten since the
 tile's last run, and its record check found 112 excepted endpoints against
 64 (the tiles' scan inputs, new in the views) and the power without the
 tiles. T6 and A13 are whole runs with ``--record`` on the same layouts.
-Rows B0 and C1 to C7 are release 1.3's before layout and candidates
-(record in ``runs/power_recovery.rst``). C1's top failed only its hold goal
-(6.1 ps at FF against 10 ps), and C7's top its setup and hold goals.
+Rows B0, C1 to C7 and D2 to D6 are release 1.3's before layout and
+candidates (record in ``runs/power_recovery.rst``). C1's top failed only its
+hold goal (6.1 ps at FF against 10 ps), and C7's top its setup and hold
+goals. From D2 on, the flow extracts as sign-off does. The tile of D2 is
+that of D3 to D6 cell for cell. D2's top failed the IR drop check (2.048%
+on VDD) on an outline that had grown, D3's and D4's tops failed only the
+goals' two pending rows, which the next commit removed, and D5's top failed
+the rtl check (memories made of the merge's gated arrays) and the levels
+check (tile GDS streamed again after the tile's run). D6 was not signed
+off (41.4% SLVT cells at the top). D7's layouts are release 1.3's; its
+top's first run failed only the levels check, because the tile's run
+predated the last RTL change, and both levels were run again with
+``--record``. The cells of D3 and D4 were not kept.
 C3 to C6 were judged by the flow's reports. The sign-off folders of C1 and C2 were not
 kept, so their area is not given.
 
@@ -80,6 +90,13 @@ C1      top     68ad0de   sign-off     +26.1     0         +6.1   0         0   
 C2      tile    5ad5e9c   sign-off     +43.7     0         +11.9  0         0       18,872     3,000.8
 C7      tile    e206b7c   sign-off     +43.7     0         +11.9  0         0       18,872     3,000.8
 C7      top     e206b7c   sign-off     +18.1     0         +5.0   0         0       38,062     5,523.2
+D2      tile    c841a4f   sign-off     +58.1     0         +13.7  0         0       19,281     3,022.0
+D2      top     c841a4f   sign-off     +25.6     0         +15.8  0         0       38,354     5,631.8
+D3      top     c872053   sign-off     +25.3     0         +15.5  0         0       --         5,697.1
+D4      top     a7c5e1f   sign-off     +26.3     0         +10.7  0         0       --         5,664.7
+D5      top     f60903e   sign-off     +29.2     0         +12.0  0         0       38,206     5,563.7
+D7      tile    4c4a996   sign-off     +58.1     0         +13.7  0         0       19,281     3,022.0
+D7      top     4c4a996   sign-off     +32.2     0         +12.1  0         0       38,550     5,592.3
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -98,7 +115,7 @@ closure.rst                       T4, A9, A10
 release.rst                       T5, A11, T7, A14, T9, A15, P4, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
 plane_off.rst                     T8, P1, P2, P3, the plane-off ECO
-power_recovery.rst                B0, C1 to C7, release 1.3's power and clocks
+power_recovery.rst                B0, C1 to C7, D1 to D6, release 1.3's power and clocks
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 road_loop_plane_off.rst           road-loop record of release 1.2 (generated)
