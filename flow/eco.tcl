@@ -17,7 +17,8 @@ proc extract_corners {} {
 # ----------------------------------------------------------------------------
 # Control tree delay
 # ----------------------------------------------------------------------------
-# The routed core tree is evened out first. It comes out faster than its
+# The routed core tree is evened out first, by the tool's clock repair and
+# then leaf by leaf on extracted wires. It comes out faster than its
 # estimate, so the control tree's delay chain is set again from extracted
 # wires. The chain is planned in one round from the cell delays measured in
 # place, and the nets whose pins change are routed again before the next
@@ -26,6 +27,9 @@ if {$design eq "mmtp"} {
     source flow/mmtp_clocks.tcl
     run_hook routed_clock_repair
     extract_corners
+    source flow/mmtp_clock_leaves.tcl
+    balance_core_leaves $layout_corners $leaf_window $leaf_slew_limit $leaf_rounds extract_corners \
+        $report_dir/eco_clock_leaves.txt $report_dir/eco_clock_leaves_drc.rpt
     global_route -start_incremental
     set touched [balance_control_tree $layout_corners {} 1]
     detailed_placement

@@ -134,6 +134,17 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit  20
 
+# Leaves evened out on sign-off's extraction after the routed clock repair
+# (mmtp_clock_leaves.tcl): registers within this window of the median
+# arrival at SS and FF are left alone; the masters that a leaf buffer or
+# clock gate may take; the clock slew at SS that no change may pass, below
+# sign-off's 60 ps at TT; and the rounds, each routed and extracted.
+set leaf_window        8.0
+set leaf_buffer_sizes  {x4f x6f x8 x10 x12f x16f x24}
+set leaf_gate_sizes    {x2 x3 x4 x4DC x5 x5p33DC x6p67DC x8DC}
+set leaf_slew_limit    55.0
+set leaf_rounds        2
+
 # Trunk to the tile clock pins. Every level of the trunk takes the full cell
 # where a node has two children and the half cell where it has one, and the
 # column nodes take the full cell for four tile pins and the half cell for
