@@ -44,8 +44,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # The tile's view gives its outputs from tables with few loads, which put an
 # output on a long net of the top up to 2.6 ps late against flat timing
 # (0.6% of the arc). One point more of early derate on the tile instances
-# covers that on hold.
+# covers that on hold. On the late side the view put u_tile_12's scan
+# outputs 2.2 ps early against flat timing (run D7, setup at FF in shift),
+# so the tile instances take one point more of late derate as well.
 set_timing_derate -early 0.94 -cell_delay [get_cells u_tile_*]
+set_timing_derate -late  1.06 -cell_delay [get_cells u_tile_*]
 
 # ----------------------------------------------------------------------------
 # Port environment
