@@ -17,9 +17,13 @@ proc hook_place_reports {} {
 }
 
 # The tree builder otherwise spends skew on timing. The bound comes from the
-# level's settings.
+# level's settings, and so does the largest span of a sink cluster where the
+# level sets one: left free, the top's tree hung all sixteen clock gates of
+# the merge's copies on one buffer across 100 um of the hub (run E1).
 proc hook_clock_tree_options {} {
-    list -max_skew $::clock_skew_limit
+    set options [list -max_skew $::clock_skew_limit]
+    if {[info exists ::clock_cluster_diameter]} { lappend options -sink_clustering_max_diameter $::clock_cluster_diameter }
+    return $options
 }
 
 # Sign-off times no crosstalk, and the repairs' cures against it buffered
