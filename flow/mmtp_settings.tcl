@@ -134,6 +134,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit  20
 
+# Largest span of a cluster of sinks under one tree cell, in um. The merge's
+# clock gates are sinks of the core tree: without a bound, run E1's tree put
+# all sixteen gates of its copies under one buffer across the hub, 14 to 24
+# ps behind the median register at SS and FF on the extracted wires.
+set clock_cluster_diameter 40
+
 # Leaves evened out on sign-off's extraction after the routed clock repair
 # (mmtp_clock_leaves.tcl): registers within this window of the median
 # arrival at SS and FF are left alone; the masters that a leaf buffer or
