@@ -12,10 +12,11 @@
 # Here every register group (the registers on one leaf net) is held against
 # the median arrival of all the top's registers at SS and FF, on the
 # extracted wires of the routed layout:
-#   - the leaf's driver, and then the clock gate or buffer above it, takes
-#     the master of its own kind and flavour that brings its registers
-#     nearest to the median at both corners, while the registers' clock slew
-#     stays within the limit;
+#   - the cells two levels above the leaf drivers, then one level above,
+#     then the leaf drivers themselves, each take the master of their own
+#     kind and flavour that brings their registers nearest to the median at
+#     both corners, while the registers' clock slew stays within the limit
+#     and the registers under the cell's parent get no further from it;
 #   - a branch that is still late by more than the window, and that one
 #     buffer stage less would not leave early, takes its clock from the
 #     input of the buffer above it.
@@ -60,16 +61,29 @@ proc is_tree_cell {name} {
     regexp {^(BUF|ICG)} [[[[ord::get_db_block] findInst $name] getMaster] getName]
 }
 
-# Parents of the leaf drivers with the registers of their whole cone, for
-# cones of at most the given number of registers: name -> clock pins
-proc clock_parent_groups {groups most} {
-    set parents {}
+# Cones of the tree cells up to three levels above the registers. Returns
+# the cones (name -> clock pins), each cell's parent, and the cells of each
+# level from the leaf drivers up, each cell at its lowest level.
+proc clock_cones {groups} {
+    set cones {}
+    set parent_of {}
+    set levels [list [dict keys $groups] {} {}]
+    set placed [dict keys $groups]
     dict for {driver pins} $groups {
-        set parent [clock_parent $driver]
-        if {$parent eq "" || ![is_tree_cell $parent]} continue
-        dict lappend parents $parent {*}$pins
+        set cell $driver
+        for {set level 0} {$level < 3} {incr level} {
+            dict lappend cones $cell {*}$pins
+            if {![dict exists $parent_of $cell]} { dict set parent_of $cell [clock_parent $cell] }
+            set parent [dict get $parent_of $cell]
+            if {$parent eq "" || ![is_tree_cell $parent] || $level == 2} break
+            if {$parent ni $placed} {
+                lset levels [expr {$level + 1}] [concat [lindex $levels [expr {$level + 1}]] [list $parent]]
+                lappend placed $parent
+            }
+            set cell $parent
+        }
     }
-    dict filter $parents script {name pins} { expr {[llength $pins] <= $most} }
+    list $cones $parent_of $levels
 }
 
 proc median {values} {
@@ -124,15 +138,26 @@ proc leaf_masters {master} {
     lmap size $sizes { format %s%s_ASAP7_75t_%s $kind $size $flavour }
 }
 
-# One pass over the leaf drivers (level leaf) or the cells above them (level
-# parent) whose registers lie further than the window from the targets.
-# Returns the cells that changed master and the pass's lines of report.
-proc size_clock_cells {groups targets window slew_limit} {
+# One pass over the cells of one level whose registers lie further than
+# the window from the targets. A cell takes the master that brings its own
+# registers nearest, as long as the registers under its parent (its
+# siblings' too, up to the given count) get no further from the targets:
+# a larger cell loads its parent's net and slows its siblings. Returns the
+# cells that changed master and the pass's lines of report.
+proc size_clock_cells {cells cones parent_of targets window slew_limit most_scope} {
     set changed {}
     set lines {}
-    dict for {driver pins} $groups {
+    foreach driver $cells {
+        set pins [dict get $cones $driver]
+        if {[llength $pins] > $most_scope} continue
         set before [group_deviation $pins $targets]
         if {$before <= $window} continue
+        set parent [dict get $parent_of $driver]
+        set scope $pins
+        if {[dict exists $cones $parent] && [llength [dict get $cones $parent]] <= $most_scope} {
+            set scope [dict get $cones $parent]
+        }
+        set scope_before [group_deviation $scope $targets]
         set cell [get_cells $driver]
         set master [get_property $cell ref_name]
         set best $master
@@ -141,7 +166,8 @@ proc size_clock_cells {groups targets window slew_limit} {
             if {$candidate eq $master} continue
             replace_cell $cell $candidate
             set deviation [group_deviation $pins $targets]
-            if {$deviation < $best_deviation - 0.5 && [group_slew $pins] <= $slew_limit} {
+            if {$deviation < $best_deviation - 0.5 && [group_slew $pins] <= $slew_limit
+                && [group_deviation $scope $targets] <= $scope_before + 0.2} {
                 set best $candidate
                 set best_deviation $deviation
             }
@@ -253,9 +279,10 @@ proc balance_core_leaves {corners window slew_limit rounds refresh report_file d
             [dict size $groups] [join [lmap {corner time} $targets { format "%s %.1f" $corner $time }] {, }] $least $most]
         global_route -start_incremental
         set touched {}
-        foreach level {parent leaf} {
-            set level_groups [expr {$level eq "parent" ? [clock_parent_groups $groups 200] : $groups}]
-            lassign [size_clock_cells $level_groups $targets $window $slew_limit] changed level_lines
+        lassign [clock_cones $groups] cones parent_of levels
+        foreach level {2 1 0} {
+            lassign [size_clock_cells [lindex $levels $level] $cones $parent_of $targets $window $slew_limit 600] \
+                changed level_lines
             lappend lines {*}$level_lines
             lappend touched {*}[cell_nets $changed]
         }

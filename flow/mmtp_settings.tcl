@@ -137,8 +137,11 @@ set clock_skew_limit  20
 # Largest span of a cluster of sinks under one tree cell, in um. The merge's
 # clock gates are sinks of the core tree: without a bound, run E1's tree put
 # all sixteen gates of its copies under one buffer across the hub, 14 to 24
-# ps behind the median register at SS and FF on the extracted wires.
-set clock_cluster_diameter 40
+# ps behind the median register at SS and FF on the extracted wires. A bound
+# of 40 um took the top's skew from 33.6 to 28.6 ps at SS (run E2), where
+# the latest registers still sat on gated leaves 6 ps wide; 25 um halves
+# the span again.
+set clock_cluster_diameter 25
 
 # Leaves evened out on sign-off's extraction after the routed clock repair
 # (mmtp_clock_leaves.tcl): registers within this window of the median
