@@ -139,9 +139,11 @@ set clock_skew_limit  20
 # all sixteen gates of its copies under one buffer across the hub, 14 to 24
 # ps behind the median register at SS and FF on the extracted wires. A bound
 # of 40 um took the top's skew from 33.6 to 28.6 ps at SS (run E2), where
-# the latest registers still sat on gated leaves 6 ps wide; 25 um halves
-# the span again.
-set clock_cluster_diameter 25
+# the latest registers still sat on gated leaves 6 ps wide. A bound of 25
+# um gave a tree that the tool's estimate put at 20.6 ps, but the routed
+# clock repair left 34.3 ps on extracted wires and the final top 31.0 /
+# 29.2 ps (run E3), so the bound is 40 um.
+set clock_cluster_diameter 40
 
 # Leaves evened out on sign-off's extraction after the routed clock repair
 # (mmtp_clock_leaves.tcl): registers within this window of the median
