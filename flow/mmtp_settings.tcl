@@ -154,7 +154,7 @@ set leaf_window        8.0
 set leaf_buffer_sizes  {x4f x6f x8 x10 x12f x16f x24}
 set leaf_gate_sizes    {x2 x3 x4 x4DC x5 x5p33DC x6p67DC x8DC}
 set leaf_slew_limit    55.0
-set leaf_rounds        2
+set leaf_rounds        0
 
 # Trunk to the tile clock pins. Every level of the trunk takes the full cell
 # where a node has two children and the half cell where it has one, and the
