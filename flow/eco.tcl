@@ -17,8 +17,9 @@ proc extract_corners {} {
 # ----------------------------------------------------------------------------
 # Control tree delay
 # ----------------------------------------------------------------------------
-# The routed core tree is evened out first, by the tool's clock repair and
-# then leaf by leaf on extracted wires. It comes out faster than its
+# The routed core tree is evened out first, by the tool's clock repair, and
+# the leaves' spread on extracted wires is reported (with the level's
+# rounds, evened out leaf by leaf). It comes out faster than its
 # estimate, so the control tree's delay chain is set again from extracted
 # wires. The chain is planned in one round from the cell delays measured in
 # place, and the nets whose pins change are routed again before the next

@@ -149,7 +149,11 @@ set clock_cluster_diameter 40
 # (mmtp_clock_leaves.tcl): registers within this window of the median
 # arrival at SS and FF are left alone; the masters that a leaf buffer or
 # clock gate may take; the clock slew at SS that no change may pass, below
-# sign-off's 60 ps at TT; and the rounds, each routed and extracted.
+# sign-off's 60 ps at TT; and the rounds, each routed and extracted. The
+# rounds are none: in runs E2 and E4 each round's routing of the edited
+# clock nets left the latest registers 3 to 4 ps later, and the final top
+# came out at 28.6 and 26.2 ps of skew at SS, against 24.9 ps without them
+# (run E5). The step then only reports the leaves' spread.
 set leaf_window        8.0
 set leaf_buffer_sizes  {x4f x6f x8 x10 x12f x16f x24}
 set leaf_gate_sizes    {x2 x3 x4 x4DC x5 x5p33DC x6p67DC x8DC}
