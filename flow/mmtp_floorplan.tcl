@@ -202,10 +202,52 @@ proc connect_layers {grid lower upper} {
     }
 }
 
+# The channels between tile columns are a few um wide, and the M5 straps at
+# their fixed pitch fall near one edge in some of them. Run E5's top failed
+# sign-off's drop (2.2% on VSS, 2.04% on VDD) at the east end of a row in
+# the channel at x = 287 to 293 um, whose straps stood at its west edge
+# only, while its row ends by the tiles drew the broadcast's repeaters.
+# Each channel gets one more pair of M5 straps, midway between two pairs of
+# the pitch and nearest the channel's middle.
+proc tile_channels {} {
+    set edges {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::trunk_tile_master} continue
+        set box [$inst getBBox]
+        dict lappend edges [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set channels {}
+    dict for {y spans} $edges {
+        set spans [lsort -integer -index 0 $spans]
+        foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+            set channel [list [lindex $left 1] [lindex $right 0]]
+            if {$channel ni $channels} { lappend channels $channel }
+        }
+    }
+    return $channels
+}
+
+proc add_channel_straps {grid layer} {
+    lassign [dict get $::grid_straps $layer] width spacing pitch offset
+    set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+    foreach channel [tile_channels] {
+        lassign [lmap edge $channel { ord::dbu_to_microns $edge }] left right
+        set middle [expr {($left + $right) / 2.0}]
+        # Left edge of the pair midway between pattern pairs nearest the middle
+        set pair_width [expr {2 * $width + $spacing}]
+        set k [expr {round(($middle - $pair_width / 2 - $core_x - $offset - $pitch / 2) / $pitch)}]
+        set start [expr {$offset + $pitch / 2 + $k * $pitch}]
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch \
+            -offset $start -number_of_straps 1
+        puts [format "channel %.2f to %.2f um: %s pair at %.3f um" $left $right $layer [expr {$core_x + $start}]]
+    }
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_straps core {M5 M6 M7 M8 M9}
+add_channel_straps core M5
 connect_layers core M1 M2
 connect_layers core M2 M5
 connect_layers core M5 M6
