@@ -125,8 +125,10 @@ proc hook_wiring_faults {} {
 # ----------------------------------------------------------------------------
 # The trees are sized on M5's wire values, but routed on M6 and M7 around
 # the power straps, which spreads the core tree's arrivals. Each round evens
-# them out to the level's skew bound, with routing and extraction.
+# them out to the level's skew bound, or to the routed bound where the
+# level sets one, with routing and extraction.
 proc hook_routed_clock_repair {} {
-    repair_clock_tree -max_skew $::clock_skew_limit -judge_by skew \
+    set limit [expr {[info exists ::routed_clock_skew_limit] ? $::routed_clock_skew_limit : $::clock_skew_limit}]
+    repair_clock_tree -max_skew $limit -judge_by skew \
         -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
