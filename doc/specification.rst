@@ -800,7 +800,10 @@ Instance                 Cell                x (um)    Drives
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes
 signals to M7 and uses M8 and M9 for the power mesh, fed at bump positions
 given as power sources. The top's straps are M5 and M6 on a 5.4 um pitch,
-M7 on 10.8 um, and M8 and M9 at 1.8 um wide on 12.5 um. The bumps of each
+M7 on 10.8 um, and M8 and M9 at 1.8 um wide on 12.5 um. Each channel
+between tile columns carries one more M5 pair, midway between two pairs of
+the pitch and nearest the channel's middle, so that no row in a channel is
+fed from one end only. The bumps of each
 rail stand on a 50 um grid, rows of the two rails alternating 25 um apart. The static drop limit of 3% per rail is shared as
 1% inside a tile and 2% for the top's grid, because the drops add. Each SRAM
 is taken at 2.0 mW, and each tile at the power of its own sustained-workload

@@ -134,11 +134,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers     {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit  20
 
-# The routed clock repair judges skew on the tool's own extraction, on which
-# runs E5 and E6 stood within 20 ps while sign-off's extraction read 24.9
-# and 26.1 ps at SS. It aims 5 ps lower than the tree builder.
-set routed_clock_skew_limit 15
-
 # Largest span of a cluster of sinks under one tree cell, in um. The merge's
 # clock gates are sinks of the core tree: without a bound, run E1's tree put
 # all sixteen gates of its copies under one buffer across the hub, 14 to 24

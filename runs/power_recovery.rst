@@ -419,3 +419,64 @@ figure: the tile's view is 2.2 ps optimistic against flat timing on
 has 6,688.9 ps of slack (bound 2 ps; ``signoff/pending``). The tile
 instances carry an early derate only. ``make signoff RELEASE=1`` was not
 run.
+
+8 Top clock skew on sign-off's extraction (runs E1 to E5)
+=========================================================
+
+D7 missed the top's skew bound (33.6 ps at SS, 27.5 ps at FF) and the flat
+spread (31.9 / 28.7 ps). The top's tree is built and repaired by the layout
+tool on its own estimate and extraction; the clock report reads it on the
+extraction that sign-off uses. Five runs followed, each from a commit, and
+each judged by the flow's final clock figures (same extraction as the
+clock report; for D7 they agreed within 0.1 ps). In every run the tile is
+D7's cell for cell (same DEF and views).
+
+=====  ========  ====================================  ==============================================
+Run    Commit    Change                                Outcome (final top, skew at SS / FF)
+=====  ========  ====================================  ==============================================
+E1     3dc9ae2,  leaf step after the routed clock      33.6 / 40.7 ps; the tree builder hung all 16
+       80bc6b6   repair: each leaf driver and the      clock gates of the merge's copies on one
+                 cell above it sized toward the        buffer across 100 um of the hub, 14 to 24 ps
+                 median arrival on extracted wires,    behind the median; a lift one stage up would
+                 two rounds routed and extracted;      have left them 33 ps early, so none was made;
+                 late derate on the tile instances     setup +21.1 ps, hold +12.0 ps (flow)
+E2     35f36ef   sink clusters bounded to 40 um        28.6 / 24.8 ps; the tree's own estimate 25.9 /
+                                                       19.2 ps; the leaf step's rounds moved the
+                                                       latest registers from +15.2 to +18.9 ps of the
+                                                       median; setup +26.3 ps, hold +12.1 ps
+E3     08fb513   clusters within 25 um; the leaf step  31.0 / 29.2 ps; the tree's estimate 20.6 /
+                 sizes two levels above the leaves     17.5 ps, but the routed clock repair left the
+                 and holds each cell's siblings        registers within -17.7 and +16.6 ps of the
+                                                       median on extracted wires
+E4     4531fc8   clusters within 40 um again, with     26.2 / 23.9 ps; the rounds again moved the
+                 E3's leaf step                        latest registers later (+15.8 to +19.9 ps)
+E5     1e7302b   as E4, with no rounds of the leaf     24.9 / 21.7 ps (clock report 24.9 / 21.7 ps,
+                 step                                  flat spread 23.6 / 18.9 ps); setup +26.8 ps,
+                                                       hold +12.2 ps (flow); tile SIGNOFF PASS; top
+                                                       failed sign-off's drop only (2.2% on VSS,
+                                                       2.04% on VDD, bound 2%)
+E6     0393742   one more pair of M5 straps in each    26.1 / 22.2 ps; setup +20.9 ps, hold +12.1 ps
+                 channel between tile columns          (flow)
+=====  ========  ====================================  ==============================================
+
+What moved the figure was the span of the tree builder's clusters. The
+merge's registers of one clock gate lie up to 80 um apart along the hub's
+arm, its clock gates are sinks of the core tree, and without a bound the
+builder gathered them into clusters across the arm, whose buffers drove
+long nets late. At 40 um the tree's own estimate fell from 36.6 to 25.9 ps
+at SS. At 25 um it fell to 20.6 ps, but the routed tree came out wider.
+
+The leaf step did not help in any run. It sized the right cells on the
+extracted wires (in a trial on E2's final layout without routing, the
+registers moved from -9.7..+18.9 to -8.0..+18.1 ps of the median), but
+each round's routing of the edited clock nets left the latest registers 3
+to 4 ps later than the sizing had planned; why was not found. It runs with
+no rounds since E5 and only reports the leaves' spread
+(``reports/eco_clock_leaves.txt`` of the top's build). E5's skew at SS is
+0.1 ps inside its bound; a small change of the top's netlist or tree can
+take it over again (section 1 of the README lists this).
+
+The tile instances' late derate (1.06 on cell delays, beside the early
+0.94) came with E1: D7's view table had u_tile_12's scan outputs 2.2 ps
+optimistic, setup at FF in mode shift. On E5 no view is more than 2.0 ps
+optimistic (``runs/signoff/view_accuracy_E5.txt``).

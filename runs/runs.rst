@@ -48,7 +48,11 @@ check (tile GDS streamed again after the tile's run). D6 was not signed
 off (41.4% SLVT cells at the top). D7's layouts are release 1.3's; its
 top's first run failed only the levels check, because the tile's run
 predated the last RTL change, and both levels were run again with
-``--record``. The cells of D3 and D4 were not kept.
+``--record``. The cells of D3 and D4 were not kept. Rows E1 to E4 are
+the flow's final reports of the top (router markers 0), built to bring the
+top's core skew within its bound on sign-off's extraction (record in
+``runs/power_recovery.rst``, section 8); none was signed off. Their tile is
+D7's.
 C3 to C6 were judged by the flow's reports. The sign-off folders of C1 and C2 were not
 kept, so their area is not given.
 
@@ -97,6 +101,10 @@ D4      top     a7c5e1f   sign-off     +26.3     0         +10.7  0         0   
 D5      top     f60903e   sign-off     +29.2     0         +12.0  0         0       38,206     5,563.7
 D7      tile    4c4a996   sign-off     +58.1     0         +13.7  0         0       19,281     3,022.0
 D7      top     4c4a996   sign-off     +32.2     0         +12.1  0         0       38,550     5,592.3
+E1      top     80bc6b6   final        +21.1     0         +12.0  0         0       38,438     5,561.8
+E2      top     35f36ef   final        +26.3     0         +12.1  0         0       38,095     5,522.3
+E3      top     08fb513   final        +23.4     0         +12.1  0         0       38,372     5,537.2
+E4      top     4531fc8   final        +26.0     0         +12.1  0         0       38,017     5,515.0
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -115,7 +123,7 @@ closure.rst                       T4, A9, A10
 release.rst                       T5, A11, T7, A14, T9, A15, P4, DRC coverage
 boundary_timing.rst               A12, T6, A13, view accuracy
 plane_off.rst                     T8, P1, P2, P3, the plane-off ECO
-power_recovery.rst                B0, C1 to C7, D1 to D6, release 1.3's power and clocks
+power_recovery.rst                B0, C1 to C7, D1 to D7, E1 to E5, release 1.3
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 road_loop_plane_off.rst           road-loop record of release 1.2 (generated)
