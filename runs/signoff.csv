@@ -3,18 +3,18 @@ mmtp,bench_hits_per_cycle,8
 mmtp,bench_latency_cycles,35
 mmtp,bench_traffic_end_ns,5333.6
 mmtp,bench_traffic_start_ns,3337.1
-mmtp,cell_area_um2,5592.28
+mmtp,cell_area_um2,5564.82
 mmtp,core_area_um2,113637
 mmtp,die_area_um2,115176
 mmtp,excepted_endpoints,112
 mmtp,exceptions,4
-mmtp,hold_slack_ns,0.012129
+mmtp,hold_slack_ns,0.012014
 mmtp,period_ns,0.7338
-mmtp,power_mw,115.42
-mmtp,setup_slack_ns,0.032174
-mmtp,synth_cells,28175
+mmtp,power_mw,115.73
+mmtp,setup_slack_ns,0.020834
+mmtp,synth_cells,28094
 mmtp,timed_endpoints,29347
-mmtp,wire_length_um,822389
+mmtp,wire_length_um,827009
 mmtp_plane_off,bench_hits_per_cycle,8
 mmtp_plane_off,bench_latency_cycles,35
 mmtp_plane_off,bench_traffic_end_ns,5333.6
