@@ -2,9 +2,9 @@
 .. power_recovery.rst : release 1.3 power recovery and core clock trees
 .. ===========================================================================
 
-================================================================
-Runs B0, C1 to C7 and D1 to D7: Power Recovery (Release 1.3)
-================================================================
+=======================================================================
+Runs B0, C1 to C7, D1 to D7 and E1 to E7: Power Recovery (Release 1.3)
+=======================================================================
 
 1 Summary
 =========
@@ -15,8 +15,9 @@ sooner and with less skew. Run B0 is the before layout: the folded RTL laid
 out with release 1.2's flow unchanged. Runs C1 to C7 are the candidates
 that followed, each built from a commit and judged at placement, after
 routing and by sign-off. From D2 on, the flow extracts its routed layouts
-as sign-off does (section 6). The figures of release 1.3's layouts are
-those of run D7 (section 7). No release run was made.
+as sign-off does (section 6). Runs E1 to E7 worked on the top's core
+skew on sign-off's extraction (section 8). The figures of release 1.3's
+layouts are those of run E6 (section 7).
 
 2 Before layout (run B0)
 ========================
@@ -367,58 +368,55 @@ the tile, which OpenSTA dropped from the joined top net. The stitch now
 writes them as ground caps on the pin (checks/README, section 4.1), and
 all 2,630 boundary nets of D3 agree within 0.0005%.
 
-7 Results (run D7)
+7 Results (run E6)
 ==================
 
-D7 is commit 4c4a996, and its layouts are release 1.3's. Its tile is that
-of D2 cell for cell and gives SIGNOFF PASS (3.823 mW, setup +58.1 ps, hold
-+13.7 ps). Its top met every sign-off check and every goal of release 1.3
-in its first run (setup +32.2 ps at SS, hold +12.1 ps at FF, 115.42 mW),
-where the levels check failed only because the tile's run predated the
-last RTL change. Both levels were then run again with ``--record`` after
-that change, and both gave SIGNOFF PASS with the same figures (consoles
-``runs/signoff/mmtp_tile_D7.txt`` and ``runs/signoff/mmtp_D7.txt``,
-breakdowns ``runs/signoff/power_breakdown_*_D7.txt``).
+Release 1.3's layouts are those of run E6 (commit 0393742; the commits up
+to the release run change the flow only by a hook that reads an unset
+bound, and records). Its tile is D7's cell for cell, and D7's top is
+described below the table. Both levels give SIGNOFF PASS with
+``--record`` (consoles ``runs/signoff/mmtp_tile_E6.txt`` and
+``runs/signoff/mmtp_E6.txt``, breakdowns
+``runs/signoff/power_breakdown_*_E6.txt``).
 
 The figures before and after are listed below. Power is sign-off's on the
 sustained workload at TT; the top's own figure is its block power less 16
 tiles and the SRAMs with the limits' 10.0 mW. The clock figures are the
-clock report's (top skew at SS / FF). Cells exclude fill and taps.
+clock report's (``runs/signoff/clock_report_E6.txt``). Clock buffers are
+the clock report's count of the level's own core tree, hold buffers the
+breakdown's. Cells exclude fill and taps.
 
 =================================  ===========  ===========  ===========  ===========
-Figure                             B0 tile      D7 tile      B0 top       D7 top
+Figure                             B0 tile      E6 tile      B0 top       E6 top
 =================================  ===========  ===========  ===========  ===========
-power, mW                          4.632        3.823        29.307 own   25.25 own
-block power_mw                     --           --           132.41       115.42
-core insertion at SS, ps           252.2        150.3        534.5        352.2
-skew at registers SS / FF, ps      15.6 / 10.6  15.0 / 13.2  33.4 / 23.2  33.6 / 27.5
-flat spread SS / FF, ps            --           --           not run      31.9 / 28.7
-setup at SS (sign-off), ps         +47.2        +58.1        +30.0        +32.2
-hold at FF (sign-off), ps          +13.9        +13.7        +10.8        +12.1
-hold buffers                       1,319        937          2,599        1,548
-clock buffers                      468          471          320          285
-placed cells                       20,081       19,281       38,659       38,550
+power, mW                          4.632        3.823        29.307 own   25.56 own
+block power_mw                     --           --           132.41       115.73
+core insertion at SS, ps           252.2        150.3        534.5        352.9
+skew at registers SS / FF, ps      15.6 / 10.6  15.0 / 13.2  33.4 / 23.2  25.9 / 22.2
+flat spread SS / FF, ps            --           --           not run      23.8 / 30.3
+setup at SS (sign-off), ps         +47.2        +58.1        +30.0        +20.8
+hold at FF (sign-off), ps          +13.9        +13.7        +10.8        +12.0
+hold buffers                       1,319        937          2,599        1,517
+clock buffers                      468          471          320          345
+placed cells                       20,081       19,281       38,659       38,207
+static drop, worst rail            0.33%        0.28%        1.61%        1.42%
 =================================  ===========  ===========  ===========  ===========
 
-The tile's power is 17.5% under B0's and the top's own logic 13.8%
-under, both within their bounds, and the block 12.8% under. The
-tile's LEF and the top's LEF equal release 1.2's (``make lef-check``). The
-flat road loop reads +68.0 ps at SS and +359.9 ps at FF in all 16
-instances, and all 2,633 boundary nets of the flat SPEF agree with their
-parts within 0.0005%. The top's skew and the flat spread miss their bounds
-(section 6 and ``signoff/pending``): both ends of the top's range are the
-merge's gated registers, whose leaves the routed clock repair balances on
-the router's own extraction.
+The tile's power is 17.5% under B0's and the top's own logic 12.8% under,
+both within their bounds, and the block 12.6% under. The top's setup at SS
+is +20.8 ps against its floor of +20 ps, 6.3 ps under E5's (+27.1 ps,
+same synthesized netlist of 28,094 cells). The two straps that cross the
+hub's arm at x = 290.3 and 376.7 um take routing room there; that this is
+the cause was not tested. Against D7 (own logic 25.25 mW, setup +32.2 ps, skew
+33.6 / 27.5 ps, flat spread 31.9 / 28.7 ps, drop 1.75%), E6 spends 0.31
+mW more in its own logic, most of it in 60 more clock buffers from the
+40 um bound on the tree's clusters (clock buffers and inverters 2.06 mW
+against 1.84 mW), and meets the top's skew at FF and the flat spread at SS.
+The top's skew at SS (25.9 ps) and the flat spread at FF (30.3 ps) miss
+their bounds of 25 ps and stand in ``signoff/pending`` (section 8).
 
-The project's other checks on D7 (floorplan and routed targets, hand-off
-views, scan shift of both levels, the four-state reset check, the probes,
-equivalence of both routed netlists and the latency record) passed in
-separate runs of their make targets. The view-accuracy check failed on one
-figure: the tile's view is 2.2 ps optimistic against flat timing on
-``u_tile_12``'s scan outputs, setup at FF in mode shift, where flat timing
-has 6,688.9 ps of slack (bound 2 ps; ``signoff/pending``). The tile
-instances carry an early derate only. ``make signoff RELEASE=1`` was not
-run.
+The LEFs of both levels equal release 1.2's, and the project's other checks
+on E6 are those of the release run (README, section 1).
 
 8 Top clock skew on sign-off's extraction (runs E1 to E5)
 =========================================================
@@ -453,10 +451,16 @@ E4     4531fc8   clusters within 40 um again, with     26.2 / 23.9 ps; the round
 E5     1e7302b   as E4, with no rounds of the leaf     24.9 / 21.7 ps (clock report 24.9 / 21.7 ps,
                  step                                  flat spread 23.6 / 18.9 ps); setup +26.8 ps,
                                                        hold +12.2 ps (flow); tile SIGNOFF PASS; top
-                                                       failed sign-off's drop only (2.2% on VSS,
-                                                       2.04% on VDD, bound 2%)
-E6     0393742   one more pair of M5 straps in each    26.1 / 22.2 ps; setup +20.9 ps, hold +12.1 ps
-                 channel between tile columns          (flow)
+                                                       sign-off +27.1 / +12.2 ps, 115.03 mW, failed
+                                                       the drop only (2.2% on VSS, 2.04% on VDD,
+                                                       bound 2%)
+E6     0393742   one more pair of M5 straps in each    26.1 / 22.2 ps (clock report 25.9 / 22.2 ps,
+                 channel between tile columns          flat spread 23.8 / 30.3 ps); SIGNOFF PASS at
+                                                       both levels, top +20.8 / +12.0 ps, 115.73 mW,
+                                                       drop 1.38% / 1.42%; release 1.3's layouts
+E7     8be7b8f   routed clock repair aimed at 15 ps    registers after the repair within -10.5 and
+                 on the tool's extraction              +15.7 ps of the median, as in E6; stopped
+                                                       after the eco stage, and the bound taken out
 =====  ========  ====================================  ==============================================
 
 What moved the figure was the span of the tree builder's clusters. The
@@ -472,9 +476,22 @@ registers moved from -9.7..+18.9 to -8.0..+18.1 ps of the median), but
 each round's routing of the edited clock nets left the latest registers 3
 to 4 ps later than the sizing had planned; why was not found. It runs with
 no rounds since E5 and only reports the leaves' spread
-(``reports/eco_clock_leaves.txt`` of the top's build). E5's skew at SS is
-0.1 ps inside its bound; a small change of the top's netlist or tree can
-take it over again (section 1 of the README lists this).
+(``reports/eco_clock_leaves.txt`` of the top's build).
+
+E5 met every clock bound (skew 24.9 / 21.7 ps, flat spread 23.6 / 18.9
+ps), but its top failed sign-off's static drop in a channel between tile
+columns whose straps stood at one edge (2.2% on VSS). E6 adds a pair of
+straps in each channel and passes the drop (1.42%), and its routed tree
+came out wider: skew 25.9 ps at SS, and the top's registers 8.6 ps later
+at FF against the same trunk, which puts the flat spread at FF at 30.3 ps.
+E7 asked the routed clock repair for 15 ps on its own extraction; the
+repair left the leaves exactly as in E6, so the bound was taken out again
+and E6 stands. The two misses stand in ``signoff/pending`` with these
+figures. What limits them is the routed clock repair's extraction, which
+reads the top's tree within 20 ps where sign-off's reads 24.9 to 34.3 ps,
+together with the trunk root cell, chosen on the tree's estimate at SS and
+FF before routing. A trunk root chosen again after routing was not tried,
+and why the leaf step's routing made the leaves later was not found.
 
 The tile instances' late derate (1.06 on cell delays, beside the early
 0.94) came with E1: D7's view table had u_tile_12's scan outputs 2.2 ps
