@@ -12,8 +12,8 @@ Road-Loop Report
 Each road loop runs from a road's mask and sum registers back to the same
 road's, inside one tile instance. Its worst path is taken from the flat
 timing of the routed top, with all 16 instances linked to the tile's
-netlist. The record was written at commit 1e7302b (clean work tree) on
-2026-12-25 10:19 UTC.
+netlist. The record was written at commit ca77725 (clean work tree) on
+2026-12-25 12:42 UTC.
 
 The flat timing reports read are listed below.
 
