@@ -519,8 +519,10 @@ Note that cases P1 to P5 are not the runs P1 to P4 of release 1.2.
      - The clock report's bound of 25 ps on the flat spread at SS and FF,
        which fails on release 1.2's layouts (39.0 ps at SS). Run D7 missed
        it too (31.9 ps at SS, 28.7 ps at FF), on the merge's gated leaves
-       rather than on the tile pins; run E5, with the tree's clusters
-       bounded to 40 um, meets it (23.6 ps at SS, 18.9 ps at FF)
+       rather than on the tile pins. Run E5, with the tree's clusters
+       bounded to 40 um, met it (23.6 / 18.9 ps) but failed the drop;
+       release 1.3's run E6 misses it at FF (23.8 / 30.3 ps,
+       ``signoff/pending``)
    * - P5
      - Release 1.2's top met setup at SS by +6.5 ps, under the top's floor
        of 20 ps. The ECO's hand-placed read term of THRESH bits [15:8]

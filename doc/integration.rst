@@ -467,23 +467,24 @@ register value changes for firmware or for the tables.
 
 The insertion delays of release 1.3 are listed below: the mean arrival at
 the block's own registers after the edge at its clock pin, midway between
-early and late, from the final layout's clock report of run E5 (commit
-1e7302b), with the tile's own tree behind its clock pin.
+early and late, from the final layout's clock report of run E6 (commit
+0393742, release 1.3's layouts), with the tile's own tree behind its clock
+pin.
 
 =============================  =========  =========  =========
 Clock                          SS (ps)    TT (ps)    FF (ps)
 =============================  =========  =========  =========
-core_clk, top's registers      347.8      269.9      228.8
-ctrl_clk, top's registers      359.7      268.9      218.0
-core_clk, tile clock pins      209.7 to   161.8 to   136.3 to
-                               217.4      169.8      144.7
+core_clk, top's registers      352.9      277.3      237.4
+ctrl_clk, top's registers      361.7      270.2      218.8
+core_clk, tile clock pins      208.5 to   161.0 to   135.6 to
+                               215.2      168.0      143.1
 core_clk, tile's own tree      150.3      113.5      93.5
 =============================  =========  =========  =========
 
 Sign-off's extraction reads the routed top's core tree later than the
 layout's own estimate did, more so at FF. The project's clock report gives
 the flat spread of core arrival over the tile port registers and the top
-registers that face them (``runs/power_recovery.rst``, section 8): 23.6
-ps at SS and 18.9 ps at FF on run E5, within the plan's bound of 25 ps. The
-chip's budgets for the block's ports are those of section 2, counted from
-the mean above.
+registers that face them (``runs/power_recovery.rst``, sections 7 and 8):
+23.8 ps at SS and 30.3 ps at FF on run E6, over the plan's bound of 25 ps
+at FF (listed in ``signoff/pending``). The chip's budgets for the block's
+ports are those of section 2, counted from the mean above.

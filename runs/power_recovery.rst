@@ -483,7 +483,13 @@ ps), but its top failed sign-off's static drop in a channel between tile
 columns whose straps stood at one edge (2.2% on VSS). E6 adds a pair of
 straps in each channel and passes the drop (1.42%), and its routed tree
 came out wider: skew 25.9 ps at SS, and the top's registers 8.6 ps later
-at FF against the same trunk, which puts the flat spread at FF at 30.3 ps.
+at FF (mean) while the tile port registers kept their arrival, which puts
+the flat spread at FF at 30.3 ps.
+In the clock tree pictures, E6's trunk leaves its root westward to about
+x = 200 um before it turns north, where E5's turned north at about x = 290
+um, in the channel that now holds the new straps; how much of the change
+in arrival this detour makes was not measured.
+
 E7 asked the routed clock repair for 15 ps on its own extraction; the
 repair left the leaves exactly as in E6, so the bound was taken out again
 and E6 stands. The two misses stand in ``signoff/pending`` with these
