@@ -399,7 +399,7 @@ hold at FF (sign-off), ps          +13.9        +13.7        +10.8        +12.0
 hold buffers                       1,319        937          2,599        1,517
 clock buffers                      468          471          320          345
 placed cells                       20,081       19,281       38,659       38,207
-static drop, worst rail            0.33%        0.28%        1.61%        1.42%
+static drop, worst rail            0.33%        0.28%        1.92%        1.42%
 =================================  ===========  ===========  ===========  ===========
 
 The tile's power is 17.5% under B0's and the top's own logic 12.8% under,
