@@ -62,8 +62,10 @@ module mmtp_axi_slave (
   // --------------------------------------------------------------------------
   // The core reset reaches READY through a ctrl register, one ctrl cycle after
   // its port sample, because READY must settle before the core edge that lies
-  // between two ctrl edges. A transfer accepted in that cycle finds the core
-  // side in reset and is answered with SLVERR on the next ctrl edge.
+  // between two ctrl edges. The logic behind the port takes the core reset
+  // only after READY has fallen and every accepted transfer has been
+  // acknowledged (mmtp_control), so the slave finishes a request on its
+  // acknowledge alone.
   logic port_open;
   logic idle;
 
@@ -91,7 +93,6 @@ module mmtp_axi_slave (
   logic ar_fire;
   logic write_complete;
   logic strobe_ok;
-  logic core_down;
   logic write_start;
   logic finish;
   logic read_wanted;
@@ -104,9 +105,8 @@ module mmtp_axi_slave (
 
   assign write_complete = (aw_held_q | aw_fire) & (w_held_q | w_fire);
   assign strobe_ok      = w_held_q ? strobe_ok_q : (s_axi_wstrb == 4'hF);
-  assign core_down      = ~core_reset_n;
   assign write_start    = write_complete & strobe_ok;
-  assign finish         = req_q & (ack | core_down);
+  assign finish         = req_q & ack;
 
   // A read is granted a cycle ahead of ARREADY, and only while no write is
   // waiting, so a write that arrives with it is always served first.
@@ -169,7 +169,7 @@ module mmtp_axi_slave (
       rdata_q <= '0;
     end else begin
       if (write_respond || read_respond) begin
-        if (core_down || !req_q) begin
+        if (!req_q) begin
           resp_q <= RESP_SLVERR;
         end else if (ack_error) begin
           resp_q <= RESP_DECERR;
@@ -178,7 +178,7 @@ module mmtp_axi_slave (
         end
       end
       if (read_respond) begin
-        rdata_q <= core_down ? '0 : ack_rdata;
+        rdata_q <= ack_rdata;
       end
     end
   end

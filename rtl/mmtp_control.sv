@@ -51,6 +51,31 @@ module mmtp_control
 );
 
   // --------------------------------------------------------------------------
+  // Reset of the logic behind the port
+  // --------------------------------------------------------------------------
+  // READY takes the core reset three core cycles after its port sample, the
+  // latest that meets the output budget. The register bus, the core registers
+  // and the table enables take it only once core_rst_n has been sampled low
+  // at seven core edges in a row. Counted from the first low sample, a
+  // transfer accepted at the last ctrl edge before READY falls starts by the
+  // third edge, gets its table by the third too, since the fit's reads stop
+  // with the west region's reset at the second, and is acknowledged by the
+  // fifth. The slave takes the acknowledge at the next ctrl edge, the seventh
+  // at the latest, which still sees it as the bus is first reset. Every
+  // accepted transfer is so performed and answered as it would be without the
+  // reset. The release is not delayed.
+  localparam int RESET_HOLD = 7;
+
+  logic [RESET_HOLD-2:0] core_reset_history_q;
+  logic                  bus_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_history_q <= {core_reset_history_q[RESET_HOLD-3:0], core_reset_n};
+  end
+
+  assign bus_reset_n = core_reset_n | (|core_reset_history_q);
+
+  // --------------------------------------------------------------------------
   // Control clock side
   // --------------------------------------------------------------------------
   logic        req_valid;
@@ -102,7 +127,7 @@ module mmtp_control
 
   mmtp_regbus_core u_bus (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (bus_reset_n),
     .ctrl_reset_n  (ctrl_reset_n),
     .req_valid     (req_valid),
     .req_write     (req_write),
@@ -120,7 +145,7 @@ module mmtp_control
 
   mmtp_core_regs u_regs (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (bus_reset_n),
     .scan_en           (scan_en),
     .write_en          (reg_write),
     .addr              (req_addr),
@@ -167,7 +192,7 @@ module mmtp_control
 
   mmtp_sram_256x32 u_table_0 (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (bus_reset_n),
     .scan_en (scan_en),
     .ce      (sram_ce[TABLE_RECIP_H]),
     .we      (sram_we[TABLE_RECIP_H]),
@@ -178,7 +203,7 @@ module mmtp_control
 
   mmtp_sram_256x32 u_table_1 (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (bus_reset_n),
     .scan_en (scan_en),
     .ce      (sram_ce[TABLE_RECIP_P]),
     .we      (sram_we[TABLE_RECIP_P]),
@@ -189,7 +214,7 @@ module mmtp_control
 
   mmtp_sram_256x32 u_table_2 (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (bus_reset_n),
     .scan_en (scan_en),
     .ce      (sram_ce[TABLE_ATAN_TH]),
     .we      (sram_we[TABLE_ATAN_TH]),
@@ -200,7 +225,7 @@ module mmtp_control
 
   mmtp_sram_256x32 u_table_3 (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (bus_reset_n),
     .scan_en (scan_en),
     .ce      (sram_ce[TABLE_ATAN_PHI]),
     .we      (sram_we[TABLE_ATAN_PHI]),
@@ -211,7 +236,7 @@ module mmtp_control
 
   mmtp_sram_256x32 u_table_4 (
     .clk     (core_clk),
-    .reset_n (core_reset_n),
+    .reset_n (bus_reset_n),
     .scan_en (scan_en),
     .ce      (sram_ce[TABLE_ATAN_DEF]),
     .we      (sram_we[TABLE_ATAN_DEF]),

@@ -20,11 +20,19 @@ module mmtp_fit
   localparam int STAGES   = 9;
   localparam int TAG_BITS = ROAD_BITS + 4;
 
+  // Width of the values that the two indices saturate. (dd x r2) >>> 15
+  // takes 17 bits, because |dd| < 2^13 and r2 < 2^18. (d x r1) >>> 8 takes
+  // as many as the largest |d| of the accepted size needs: a stereo sum holds
+  // corrected offsets of -(W + H) to 2W - 1 - H, so |d| is at most 3W - 1.
+  localparam int D_MAX         = 3 * BIN_WIDTH - 1;
+  localparam int PHI_VALUE_MAX = (D_MAX * (2**18 - 1)) / 256;
+  localparam int INDEX_BITS    = $clog2(PHI_VALUE_MAX + 1) + 1 > 17 ? $clog2(PHI_VALUE_MAX + 1) + 1 : 17;
+
   // Saturated table index
-  function automatic logic [7:0] table_index(logic signed [16:0] value);
-    if (value > 17'sd127) begin
+  function automatic logic [7:0] table_index(logic signed [INDEX_BITS-1:0] value);
+    if (value > INDEX_BITS'(127)) begin
       return 8'hFF;
-    end else if (value < -17'sd128) begin
+    end else if (value < -INDEX_BITS'(128)) begin
       return 8'h00;
     end
     return {~value[7], value[6:0]};
@@ -197,7 +205,7 @@ module mmtp_fit
   assign phi_top = (PHI_PART_BITS+6)'(phi_low_q) + (PHI_PART_BITS+6)'(phi_mid_q) + ((PHI_PART_BITS+6)'(phi_high_q) <<< 6);
 
   always_ff @(posedge core_clk) begin
-    phi_index_q <= table_index(17'(phi_top >>> 2));
+    phi_index_q <= table_index(INDEX_BITS'(phi_top >>> 2));
   end
 
   // --------------------------------------------------------------------------
@@ -230,7 +238,7 @@ module mmtp_fit
   assign defl_top = (DEFL_PART_BITS+6)'(defl_low_q) + (DEFL_PART_BITS+6)'(defl_mid_q) + ((DEFL_PART_BITS+6)'(defl_high_q) <<< 6);
 
   always_ff @(posedge core_clk) begin
-    defl_index_q <= table_index(17'(defl_top >>> 9));
+    defl_index_q <= table_index(INDEX_BITS'(defl_top >>> 9));
   end
 
   // --------------------------------------------------------------------------

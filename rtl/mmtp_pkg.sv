@@ -7,7 +7,11 @@ package mmtp_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
+`ifdef MMTP_ROADS_PER_TILE
+  localparam int ROADS_PER_TILE = `MMTP_ROADS_PER_TILE;
+`else
   localparam int ROADS_PER_TILE = 25;
+`endif
   localparam int NUM_TILES      = 16;
   localparam int NUM_LANES      = 8;
   localparam int TOTAL_ROADS    = NUM_TILES * ROADS_PER_TILE;
@@ -23,7 +27,12 @@ package mmtp_pkg;
   localparam int ROAD_BITS   = 9;
   localparam int OFFSET_BITS = 9;
   localparam int SUM_H_BITS  = 9;
-  localparam int SUM_S_BITS  = 8;
+  // A corrected offset lies in -(W + H) to 2W - 1 - H, so a sum of two lies
+  // within +-4W, which SUM_S_BITS holds at every accepted size. A candidate's
+  // horizontal sum has one own-bin offset, in -H to W - 1 - H, and at most
+  // three others, so it lies within +-(7W / 2), which 9 bits hold up to
+  // W = 72.
+  localparam int SUM_S_BITS  = $clog2(BIN_WIDTH) + 3;
   localparam int BCID_BITS   = 12;
   localparam int THR_BITS    = 3;
   localparam int BUS_BITS    = NUM_LANES * (1 + ROAD_BITS + OFFSET_BITS);

@@ -50,8 +50,10 @@ module mmtp_regbus_core
   // --------------------------------------------------------------------------
   // Handshake
   // --------------------------------------------------------------------------
-  // Either reset clears this side. The control side drops its request on the
-  // same core reset sample, so no request survives a reset on either side.
+  // Either reset clears this side. The core reset comes here only after every
+  // request that the slave accepted has been acknowledged (mmtp_control), and
+  // a control reset clears the slave's request with this side, so no request
+  // survives a reset on either side.
   logic ack_q;
   logic issued_q;
   logic loaded_q;
