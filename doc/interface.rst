@@ -125,12 +125,16 @@ accepts them, so two accesses to one address take effect in that order and
 a read after a write returns the written value. When a complete write (its
 address and data) and a read are both waiting while the slave is idle, the
 write is served first. A read that arrives alone is granted for the next
-cycle, and a write that arrives in that cycle waits behind it. A write whose
-address or data has been accepted holds off reads until it completes. A
-register write takes effect in the core domain before its response. Hits
-that are in the mapper or the tiles at that time may be handled with either
-the old or the new value. The hits that see a write of PLANE_OFF are given
-exactly in section 4.3. The order between a control access to a table and
+cycle, and a write that arrives in that cycle waits behind it. A read is
+granted only in a cycle without AWVALID or WVALID, so a write address or
+data that arrives with a read is taken first, and the read waits until that
+write completes. A write whose address or data has been accepted holds off
+reads until it completes. A register write takes effect in the core domain
+before its response. With A and B the edges of section 4.3, a write of
+ALIGN or STEREO is first seen by the hit sampled at A + 3 (B + 1), and a
+write of INVZ by the hit sampled at A + 2 (B). Every earlier hit sees the
+old value. The hits that see a write of PLANE_OFF are given exactly in
+section 4.3. The order between a control access to a table and
 the fit's reads is given in section 4.2 of the specification.
 
 A write with a strobe other than 0xF is answered SLVERR at any address. A
@@ -147,10 +151,10 @@ Address                    Name    Access  Reset             Fields
 =========================  ======  ======  ================  ==========================================
 0x0000                     ID      RO      0x4D4D5450        [31:0] identifier
 0x0004                     THRESH  RW      0x00000033        [2:0] THR_H, [6:4] THR_S, [15:8] PLANE_OFF
-0x0010                     IGNSTB  RC      0                 [15:0] IGNORED_STROBES
-0x0014                     SHORTX  RC      0                 [15:0] SHORT_CROSSINGS
-0x0018                     DROPHT  RC      0                 [15:0] DROPPED_HITS
-0x001C                     RANGEH  RC      0                 [15:0] RANGE_DROPS
+0x0010                     IGNSTB  WC      0                 [15:0] IGNORED_STROBES
+0x0014                     SHORTX  WC      0                 [15:0] SHORT_CROSSINGS
+0x0018                     DROPHT  WC      0                 [15:0] DROPPED_HITS
+0x001C                     RANGEH  WC      0                 [15:0] RANGE_DROPS
 0x0100 + 0x10 p            ALIGN   RW      0                 [13:0] signed alignment offset
 0x0104 + 0x10 p            STEREO  RW      0                 [13:0] signed stereo shift
 0x0108 + 0x10 p            INVZ    RW      0x00008000        [15:0] unsigned 1/z, gain INVZ / 2^15
@@ -164,9 +168,10 @@ contents are kept through both resets and are undefined after scan.
 4.1 Counters
 ------------
 
-The four counters (access RC) count up by one for each event and stop at
+The four counters (access WC) count up by one for each event and stop at
 0xFFFF. DROPPED_HITS counts each dropped lane, so it can rise by up to 8 in
-one cycle, and stops at 0xFFFF. A write of any data clears a counter. Events are registered before
+one cycle, and stops at 0xFFFF. A read leaves a counter unchanged, and a write of any data clears
+it. Events are registered before
 they are counted, so the event that is lost to a clearing write is the one
 that arrives in the core cycle before the write is performed. The core reset clears
 them.
@@ -216,9 +221,9 @@ BVALID set                                  A + 2           B
 ==========================================  ==============  ==============
 
 The first port cycle that sees a write is therefore the cycle whose edge
-sets BVALID. The thresholds take the write one core cycle earlier, but they
-act in the tiles' rank stage, about eleven cycles after a hit leaves the
-port register.
+sets BVALID. The thresholds take the write one core cycle earlier. A
+crossing whose last input slot is at edge A - 7 or later is ranked with the
+written thresholds. An earlier crossing is ranked with the old ones.
 
 A crossing window that is open while PLANE_OFF changes can hold hits of
 that plane from before the change and none after it, when the plane is

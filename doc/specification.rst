@@ -11,7 +11,7 @@ Buxton-MMTP Block Specification
 
 The MMTP is the Micromegas trigger processor for one small-wheel sector. It
 is one partition of the sector trigger ASIC, built on ASAP7. Hits from eight
-detector planes are turned into local slopes, accumulated in 384 roads spread
+detector planes are turned into local slopes, accumulated in 400 roads spread
 over 16 identical road-finder tiles, merged, fitted through five table SRAMs
 and sent to the sector logic as one 32-bit segment word per cycle.
 
@@ -393,6 +393,10 @@ Table contents                      kept           kept
 AXI slave state                     see 5.2        cleared
 Register bus handshake              cleared        cleared
 ==================================  =============  =============
+
+Segments of crossings that closed before the reset can still leave at the
+first two core edges that sample ``core_rst_n`` low, and a crossing may then
+give only its first segments. No segment leaves after those two edges.
 
 PLANE_OFF is a core register. The core reset clears it with the
 thresholds, which turns every plane on, and a control reset alone keeps
