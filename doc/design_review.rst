@@ -170,8 +170,8 @@ The cases of the control port, the resets and scan are listed below.
      - High
      - Either reset clears the handshake on both sides, and a request that
        the core has not started is dropped. Chip enable of each SRAM is
-       gated by the registered core reset after the last register. SLVERR is
-       defined as in C6.
+       gated by the register bus's reset after the last register. A core
+       reset gives no SLVERR (C6).
      - 5.1, 5.2, 6
      - ``+test=resets_core``, ``+test=resets_ctrl``, ``+test=resets_both``
    * - C6
@@ -179,9 +179,10 @@ The cases of the control port, the resets and scan are listed below.
        N + 1, before the acknowledge returns. The write is answered with
        SLVERR, which was said to have no effect, yet the entry has changed.
      - Medium
-     - After SLVERR on a table write the entry holds either the old or the
-       new value and must be written again. An access has no effect only if
-       the core had not started it.
+     - The register bus, the core registers and the SRAM enables take the
+       core reset only after seven low samples in a row, when READY has
+       fallen and every accepted access has been performed and
+       acknowledged, so a core reset never gives SLVERR.
      - 5.2
      - ``+test=resets_core``
    * - R10
@@ -191,8 +192,8 @@ The cases of the control port, the resets and scan are listed below.
        table.
      - Medium
      - Chip enable is forced low while ``scan_en`` is high and while the
-       registered core reset is asserted. Tables are undefined after scan
-       and must be written again.
+       register bus is in reset. Tables are undefined after scan and must
+       be written again.
      - 6
      - ``scan-sim-top`` (tables preloaded, all-ones shift with both
        resets held, functional edges in reset, reload and read-back of all

@@ -77,8 +77,8 @@ cand_valid     out    1       candidate slot holds a candidate
 cand_road      out    9       global road index
 cand_mask      out    8       plane mask
 cand_sum_h     out    9       horizontal offset sum, two's complement
-cand_sum_u     out    8       U offset sum
-cand_sum_v     out    8       V offset sum
+cand_sum_u     out    S       U offset sum, two's complement
+cand_sum_v     out    S       V offset sum, two's complement
 scan_en        in     1       scan shift enable
 scan_in        in     3       chain inputs
 scan_out       out    3       chain outputs
@@ -93,7 +93,8 @@ and every other field 0 where there is no candidate. ``bus_close`` is high
 at most once per window, and two closes are at least 5 cycles apart. The
 thresholds are taken in the cycle after the close. The offsets on the bus
 lie in -H to W - 1 - H (section 2.1 of the specification), and the sums are
-exact for them.
+exact for them. S is SUM_S_BITS, ceil(log2 W) + 3, which is 8 at 25 roads
+a tile (the specification, sections 1.2 and 2.3).
 
 3 Control port
 ==============
@@ -113,9 +114,11 @@ Case                                         Response    Effect
 register or table access                     OKAY        performed
 write with ``s_axi_wstrb`` other than 0xF    SLVERR      none
 address not in the map                       DECERR      none, reads 0
-access in flight at a core reset (5.2 of     SLVERR      see the
-the specification)                                       specification
 ===========================================  ==========  ==================
+
+A core reset gives no SLVERR. Every transfer that the port accepts is
+performed and answered before the logic behind the port takes the reset
+(the specification, section 5.2).
 
 3.2 Order of accesses
 ---------------------

@@ -62,6 +62,7 @@ BIN_WIDTH (W)        ceil(8192 / TOTAL_ROADS)                     21
 BIN_HALF (H)         floor(W / 2)                                 10
 Road centre c(g)     g x W + H                                    g x 21 + 10
 Roads held by tile   ROADS_PER_TILE + 2 guard roads               27
+SUM_S_BITS (S)       ceil(log2 W) + 3                             8
 ===================  ===========================================  =======
 
 2 Data formats
@@ -91,7 +92,11 @@ offset     9      o, two's complement
 2.3 Candidate
 -------------
 
-A tile sends each candidate as the record below.
+A tile sends each candidate as the record below. A corrected offset
+(section 3.3) lies in -(W + H) to 2W - 1 - H, so a U or V sum of two lies
+within 4W and its S bits hold it exactly at every accepted size. A
+candidate's horizontal sum holds one offset of its own bin and at most
+three others, so it lies within 5W, which 9 bits hold up to W = 51.
 
 =========  =====  ===========================================
 Field      Bits   Meaning
@@ -100,8 +105,8 @@ valid      1      a candidate is present in this slot
 road       9      global road index g
 mask       8      plane mask, bit p set when plane p has a hit
 sum_h      9      signed sum of horizontal offsets (planes 0 to 3)
-sum_u      8      signed sum of U offsets (planes 4 and 5)
-sum_v      8      signed sum of V offsets (planes 6 and 7)
+sum_u      S      signed sum of U offsets (planes 4 and 5)
+sum_v      S      signed sum of V offsets (planes 6 and 7)
 =========  =====  ===========================================
 
 2.4 Segment word
@@ -413,20 +418,23 @@ only if ``ctrl_rst_n`` was sampled high at the previous ``ctrl_clk`` edge
 and ``core_rst_n`` was sampled high at the core edge three core cycles
 before this edge. The READY outputs cannot follow a later sample of the
 core reset, because it would reach the pins after their 735 ps output
-budget. A transfer accepted at an edge where ``core_rst_n`` was sampled low
-one core cycle before is therefore completed with SLVERR and has no effect.
-A master that sets VALID in the first cycle after a reset ends is served
-then or later. An access to THRESH, PLANE_OFF included, is handled as one
-to any other register. BVALID and RVALID are low while the control reset is
-asserted.
+budget.
 
-An access that the slave has accepted and the core has not yet performed
-when the core reset is asserted is completed with SLVERR and has no effect.
-An access that the core has performed but whose acknowledge has not reached
-the slave is also completed with SLVERR. For a register this leaves the
-reset value. For a table write it leaves the addressed entry holding either
-the old or the new value, and software must write it again. A read answered
-with SLVERR returns 0.
+The logic behind the port, which is the core side of the register bus, the
+core registers and the SRAM chip enables, takes the core reset only once
+``core_rst_n`` has been sampled low at seven core edges in a row, and leaves
+it at the first high sample. With S the core edge at which ``core_rst_n`` is
+first sampled low, the last ``ctrl_clk`` edge that can accept a transfer is
+S + 2, or S + 1 where S + 2 is not a ``ctrl_clk`` edge. The register bus is
+in reset from edge S + 7, and the core registers take their reset values
+from edge S + 8. Every transfer accepted up to that last edge is performed
+and answered by edge S + 7 as it would be without the reset, so the core
+reset never gives SLVERR. A register that such a write sets then takes its
+reset value with the others, and a table entry keeps the written value. A
+master that sets VALID in the first cycle after a reset ends is served then
+or later. An access to THRESH, PLANE_OFF included, is handled as one to any
+other register. BVALID and RVALID are low while the control reset is
+asserted.
 
 A control reset clears the slave and both sides of the handshake. A request
 that the core has not started is dropped, and one that it has started is
@@ -458,13 +466,14 @@ released in any order and at any time.
 
 The five tables are single-port 256 x 32 SRAMs of the kit,
 ``fakeram7_256x32``, each behind the wrapper ``mmtp_sram_256x32``. Chip
-enable is forced low while ``scan_en`` is high and while the registered core
-reset is asserted, gated after the last register so that no edge in shift
-or in a registered reset can write. The registered reset is itself in a
-scan chain, so at the first edge after ``scan_en`` falls it still holds the
-shifted value, and that one edge can enable an SRAM even with the core
-reset held at the port. Table contents are therefore undefined after any
-scan operation and must be written again. Read data goes straight into a register, because
+enable is forced low while ``scan_en`` is high and while the register bus
+is in reset (section 5.2), gated after the last register so that no edge in
+shift or in that reset can write. The registers that delay the core reset
+for the bus are in the scan chains, so for the first seven edges after
+``scan_en`` falls they can still hold shifted values, and those edges can
+enable an SRAM even with the core reset held at the port. Table contents
+are therefore undefined after any scan operation and must be written
+again. Read data goes straight into a register, because
 clock-to-output is 218 ps at the typical-only view plus its 10% derate.
 
 7 Clocks
@@ -626,13 +635,13 @@ rank bits and its output queue are clocked in every cycle.
 Gate           Count                   Enable
 =============  ======================  ========================================
 ALIGN          8, one per plane        a write of the plane's ALIGN, or the
-                                       registered core reset
+                                       register bank's reset
 STEREO         8, one per plane        a write of the plane's STEREO, or the
-                                       registered core reset
+                                       register bank's reset
 INVZ           8, one per plane        a write of the plane's INVZ, or the
-                                       registered core reset
-THRESH         1                       a write of THRESH, or the registered
-                                       core reset
+                                       register bank's reset
+THRESH         1                       a write of THRESH, or the register
+                                       bank's reset
 merge slot     16, one per tile        a bit set in the tile's candidate
                                        input or in the slot
 merge copy     16, one per tile        a bit set in the slot or in the copy
