@@ -288,8 +288,15 @@ Run                      Stimulus and check
 ``+test=fit_rounding``   the cases of C1
 ``+test=tables``         entry coverage of each table by the reference model
 ``+test=resets_core``    core reset during traffic and in each cycle of a
-                         transfer, an access in the first cycle after it, old
-                         or new entry after SLVERR
+                         transfer, an access in the first cycle after it,
+                         then the sweep of ``+test=reset_accept``
+``+test=reset_accept``   core reset in each of 16 cycles after the start of a
+                         stream of register, table and unmapped accesses,
+                         each kind leading in turn, without and with the fit
+                         reading the tables. No handshake after the last open
+                         edge, every accepted transfer answered in full by
+                         core edge S + 7, reset values and the entries written
+                         from S on read back.
 ``+test=resets_ctrl``    the same for the control reset
 ``+test=resets_both``    the same for both resets together
 =======================  ======================================================
