@@ -374,7 +374,7 @@ CHECK_THREADS := 4
 .PHONY: checks flat-timing flat-timing-SS flat-timing-FF scan-sim scan-sim-tile scan-sim-top
 .PHONY: xstate xstate-3 xstate-4 xstate-5 equiv equiv-tile equiv-top
 
-checks: flat-timing scan-sim xstate probes equiv
+checks: flat-timing scan-sim xstate probes sizes equiv
 
 # ----------------------------------------------------------------------------
 # Layout netlists
@@ -511,6 +511,27 @@ $(CHECKS)/probes/%.log:
 	$(call logged,$(call sim_rtl,$(PROBE_FILES),$(PROBE_TOP),1) -DMMTP_PROBES $$($(PROBE_SCRIPT) plusargs $(PROBE_CONFIG) $*),$@.run)
 	@grep -q "^BENCH PASS" $@.run && grep -q "^probes:" $@.run || { tail -20 $@.run; exit 1; }
 	@grep "^probes:" $@.run | sed 's/^/$*: /'
+	@mv $@.run $@
+
+# ----------------------------------------------------------------------------
+# Other sizes
+# ----------------------------------------------------------------------------
+# Bench runs with the design, the model and the bench built at another
+# accepted ROADS_PER_TILE, named TEST-SIZE. They need a define, which
+# sign-off's bench list cannot hold. The directed runs phi_width and
+# stereo_width are written for 12 roads a tile.
+SIZE_RUNS := phi_width-12 stereo_width-12 stereo_extremes-12 stereo_extremes-24
+
+.PHONY: sizes
+sizes:
+	@rm -rf $(CHECKS)/sizes
+	$(MAKE) --no-print-directory -j3 SIM_THREADS=1 $(foreach run,$(SIZE_RUNS),$(CHECKS)/sizes/$(run).log)
+
+$(CHECKS)/sizes/%.log:
+	$(call logged,$(call sim_rtl,$(PROBE_FILES),$(PROBE_TOP),1) -DMMTP_ROADS_PER_TILE=$(lastword $(subst -, ,$*)) \
+	    +test=$(firstword $(subst -, ,$*)),$@.run)
+	@grep -q "^BENCH PASS" $@.run || { tail -20 $@.run; exit 1; }
+	@grep "^BENCH" $@.run | sed 's/^/$*: /'
 	@mv $@.run $@
 
 # ----------------------------------------------------------------------------

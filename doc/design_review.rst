@@ -270,36 +270,45 @@ The cases of the floorplan, the clocks and the power grid are listed below.
 
 The testbench runs are listed below with their stimulus and checks.
 
-=======================  ======================================================
-Run                      Stimulus and check
-=======================  ======================================================
-``+test=workload``       sustained traffic with hits in the last slot, worst
-                         latency reported as ``latency_cycles`` (at most 40),
-                         entry coverage of each table
-``+test=window``         strobe spacings of 1 to 6 and 34 cycles, a doubled
-                         and a missing strobe, each with a table access in
-                         flight
-``+test=rank``           equal tracks 1 to 4 bins apart inside a tile and
-                         across a tile boundary, the case of C4
-``+test=boundary``       tracks in the first and last bin of every tile, alone
-                         and in pairs, the case of C3
-``+test=thresholds``     THR_H and THR_S at 0, 1, 4 and 7 with tracks that
-                         just meet and just miss them
-``+test=fit_rounding``   the cases of C1
-``+test=tables``         entry coverage of each table by the reference model
-``+test=resets_core``    core reset during traffic and in each cycle of a
-                         transfer, an access in the first cycle after it,
-                         then the sweep of ``+test=reset_accept``
-``+test=reset_accept``   core reset in each of 16 cycles after the start of a
-                         stream of register, table and unmapped accesses,
-                         each kind leading in turn, without and with the fit
-                         reading the tables. No handshake after the last open
-                         edge, every accepted transfer answered in full by
-                         core edge S + 7, reset values and the entries written
-                         from S on read back.
-``+test=resets_ctrl``    the same for the control reset
-``+test=resets_both``    the same for both resets together
-=======================  ======================================================
+==========================  ======================================================
+Run                         Stimulus and check
+==========================  ======================================================
+``+test=workload``          sustained traffic with hits in the last slot, worst
+                            latency reported as ``latency_cycles`` (at most 40),
+                            entry coverage of each table
+``+test=window``            strobe spacings of 1 to 6 and 34 cycles, a doubled
+                            and a missing strobe, each with a table access in
+                            flight
+``+test=rank``              equal tracks 1 to 4 bins apart inside a tile and
+                            across a tile boundary, the case of C4
+``+test=boundary``          tracks in the first and last bin of every tile, alone
+                            and in pairs, the case of C3
+``+test=thresholds``        THR_H and THR_S at 0, 1, 4 and 7 with tracks that
+                            just meet and just miss them
+``+test=fit_rounding``      the cases of C1
+``+test=tables``            entry coverage of each table by the reference model
+``+test=resets_core``       core reset during traffic and in each cycle of a
+                            transfer, an access in the first cycle after it,
+                            then the sweep of ``+test=reset_accept``
+``+test=resets_ctrl``       the same for the control reset
+``+test=resets_both``       the same for both resets together
+``+test=reset_accept``      core reset in each of 16 cycles after the start of a
+                            stream of register, table and unmapped accesses,
+                            each kind leading in turn, without and with the fit
+                            reading the tables. No handshake after the last open
+                            edge, every accepted transfer answered in full by
+                            core edge S + 7, reset values and the entries written
+                            from S on read back.
+``+test=phi_width``         at 12 roads a tile, candidate 40 with d = 65 and every
+                            RECIP_H entry 0x0003FFFF, phi index 255 and phi 63
+                            (``make sizes``)
+``+test=stereo_width``      at 12 roads a tile, candidate 60 with a U sum of
+                            +128, segment word 0x64E5C3C1 (``make sizes``)
+``+test=stereo_extremes``   at 12 and 24 roads a tile, stereo hits at the far
+                            ends of the neighbouring bins and random RECIP_H
+                            entries, until the sums and d reach the ends of
+                            their ranges (``make sizes``)
+==========================  ======================================================
 
 The physical checks are listed below.
 
@@ -319,7 +328,8 @@ Scan shift simulation     zeros, ones, an alternating and a random pattern
                           at the top the R10 sequence with the tables
                           (``make checks``)
 Probe runs                every bench run with the checks on the gated
-                          clocks and the SRAM chip enables (``make probes``)
+                          clocks, the SRAM chip enables and the register bus
+                          reset at each handshake (``make probes``)
 ========================  =====================================================
 
 6 Mutant survivors
