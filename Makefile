@@ -267,8 +267,8 @@ clean-top:
 # folder of its own. The flow stops on its own gates (flow/gates.tcl). The
 # placement checks, sign-off's early run and equivalence then read the
 # layouts that the flow left, each in a make of its own, because the checks
-# choose their layout when make reads this file. The bench's probe runs come
-# last.
+# choose their layout when make reads this file. The bench's probe runs and
+# its runs at other sizes come last.
 SIGNOFF       ?= signoff
 SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
@@ -281,6 +281,7 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) equiv
 	$(MAKE) probes
+	$(MAKE) sizes
 
 ci-flow:
 	$(MAKE) -j1 all
