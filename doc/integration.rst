@@ -229,8 +229,8 @@ Worst sum of both levels     1.94% (VSS), against 3%
 
 The block is full scan with 56 chains. Every chain is clocked by one clock
 only, and the chains are stitched by location. Each tile chain holds 1,065
-or 1,066 flip-flops, the top's core chains 827 each in release 1.1
-(section 10 gives release 1.2's) and the control chain 90. The chains of SDFH flops pass QN on, so a chain inverts at every stage.
+or 1,066 flip-flops, the top's core chains 830 or 831 and the control chain
+90. The chains of SDFH flops pass QN on, so a chain inverts at every stage.
 
 ==========  ==========  =====================================================
 Chains      Clock       Location
@@ -249,9 +249,11 @@ func        0           core_clk and ctrl_clk at their periods (section 1)
 shift       1           core_clk and ctrl_clk at 10 ns
 ==========  ==========  =====================================================
 
-SRAM chip enable is held low during shift and while the registered core
-reset is asserted. The registered reset is itself in a chain, so the first
-edge after ``scan_en`` falls can still enable an SRAM. After scan, the chip
+SRAM chip enable is held low during shift and while the register bus is in
+reset, from the seventh core cycle of a core reset (the MMTP Block
+Specification, section 5.2). The registers that delay the reset for the bus
+are in the chains, so the first seven edges after ``scan_en`` falls can
+still enable an SRAM. After scan, the chip
 must apply both resets for their minimum lengths and load the tables again
 (section 5) before traffic.
 

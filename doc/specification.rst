@@ -846,11 +846,8 @@ are stitched by location, three in each tile and eight in the top (seven on
 at most 1,500 flip-flops, which the floorplan check enforces. A tile holds
 3,196 flip-flops, so its chains hold 1,065 or 1,066. Tile t's chain c is
 top chain 3t + c, so chains 0 to 47 run through the tiles, chains 48 to 54
-through the top's core registers and chain 55 through the control
-registers. In release 1.2 the 8 PLANE_OFF registers and their 8 relay
-registers are scan flip-flops as well, each stitched into the one of chains
-48 to 54 that passes nearest. Chains 51 to 54 then hold 828, 834, 830 and
-832 flip-flops. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
+through the top's 5,811 core flip-flops (830 or 831 a chain) and chain 55
+through the 90 control flip-flops. Shift runs at 100 MHz in mode ``shift`` with ``scan_en`` held at
 1. In mode ``func`` ``scan_en`` is held at 0.
 
 11 RTL freeze and releases
@@ -862,9 +859,7 @@ levels passed the whole sign-off run (runs T3 and A8) and the project's
 flat timing, scan shift, four-state and equivalence checks on them. These
 runs called for no RTL change: every timing check closes with positive
 slack, including the core reset's path from its port register to the
-control logic at the north end of the west strip, so the control logic
-keeps the port copy of the core reset and its documented timing (section
-5.2). From the freeze on, an RTL change needs a reason from a report, a
+control logic at the north end of the west strip. From the freeze on, an RTL change needs a reason from a report, a
 review case or a failing test, named in its commit message. The outline at
 freeze is given in section 8.3.
 
@@ -905,6 +900,18 @@ that a later functional change can be made in metal and vias alone. The
 RTL, the function, the outline, the pins, the regions, the tile count and
 size, the port budgets, the modes, the scan chains and the clock gates are
 those of release 1.3, and both LEFs keep release 1.2's size and pins.
+
+Release 1.5 mends three faults against this specification and lays out the
+top again. SUM_S_BITS follows W (section 1.2), where it was 8 at every size
+and a stereo sum of +128 wrapped at 12 roads a tile. The fit saturates the
+phi index from a width that the largest |d| of the size needs, where a cut
+to 17 bits wrapped with RECIP_H entries near 2^18 at 24 roads a tile and
+fewer. The register bus, the core registers and the SRAM enables take the
+core reset after seven low samples (section 5.2), where before a transfer
+accepted one or two core cycles after the first low sample met them in
+reset and was answered SLVERR. At 25 roads a tile the first two mends keep
+every width as it was, so the tile's synthesized netlist and its routed
+layout equal those of release 1.4.
 
 12 Spare cells
 ==============
