@@ -904,7 +904,7 @@ those of release 1.3, and both LEFs keep release 1.2's size and pins.
 Release 1.5 mends three faults against this specification and lays out the
 top again. SUM_S_BITS follows W (section 1.2), where it was 8 at every size
 and a stereo sum of +128 wrapped at 12 roads a tile. The fit saturates the
-phi index from a width that the largest |d| of the size needs, where a cut
+phi index from a width that the largest magnitude of d at the size needs, where a cut
 to 17 bits wrapped with RECIP_H entries near 2^18 at 24 roads a tile and
 fewer. The register bus, the core registers and the SRAM enables take the
 core reset after seven low samples (section 5.2), where before a transfer

@@ -2,9 +2,9 @@
 .. release_1_4.rst : spare cells and the second try at the clock bounds
 .. ===========================================================================
 
-==========================================================
+===========================================================
 Runs G1 to G4: Spare Cells and the Core Clock (Release 1.4)
-==========================================================
+===========================================================
 
 1 Summary
 =========
@@ -191,7 +191,7 @@ spare cells                        0 / 0                  260 / 416
 utilization at the floorplan       70.1% / 62.1%          70.1% / 62.1%
 utilization at placement           72.4% / 59.3%          73.4% / 59.7%
 power, TT, workload                3.823 / 115.73 mW      3.910 / 118.61 mW
-top's own logic, TT               -- / 25.56 mW          -- / 27.05 mW
+top's own logic, TT                -- / 25.56 mW          -- / 27.05 mW
 setup at SS                        +58.1 / +20.8 ps       +45.9 / +25.7 ps
 hold at FF                         +13.7 / +12.0 ps       +13.1 / +12.0 ps
 core insertion at SS               150.3 / 352.9 ps       182.5 / 393.4 ps

@@ -116,11 +116,11 @@ spares in netlist).
 ===========
 
 The times of one run on this machine, with 4 threads, are listed below.
+``make all`` from placement to GDS took 26 min 10 s for both levels.
 
 ==============================================  ==========  ==========
 Step                                            Tile        Top
 ==============================================  ==========  ==========
-``make all`` from placement to GDS (both)       26 min 10 s
 net choice                                      0.2 s       0.6 s
 route and hold                                  1.4 s       10.8 s
 detailed route within it                        1 s         8 s
