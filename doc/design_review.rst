@@ -338,7 +338,7 @@ Probe runs                every bench run with the checks on the gated
 
 Sign-off draws mutants from the RTL and runs the testbench on each. The
 survivors of the last runs (the tile's and the top's mutant runs on the
-final bench, sign-off's numbering of release 1.4's runs) are listed below,
+final bench, sign-off's numbering of release 1.5's runs) are listed below,
 each with the reason no port or register that the bench reads shows it.
 The bench checks the gated clocks and the SRAM chip enables only when it
 is built with ``MMTP_PROBES``, because sign-off's design check refuses
@@ -368,8 +368,19 @@ top       5            a road clock gate's test enable stuck at 0. It acts only
                        of ``+test=tables``. A check from the ports while
                        ``scan_en`` is 1 would not hold on the laid-out netlist,
                        where ``scan_en`` shifts the chains.
-top       91, 97, 101  a road clock gate's enable (91, 97) or a lane position
-                       gate's enable (101) stuck at 1. Without a hit in the
+top       18           the port sample of the core reset stuck at 0 in the register
+                       bus's reset (``u_control``), which then follows only the six
+                       later samples. Seven low samples take the same edges as six
+                       in a reset of at least 16 cycles, so the bus enters the
+                       reset as before and only leaves it one core cycle later.
+                       READY opens no earlier than the third edge after the first
+                       high sample, and the first access starts a cycle after
+                       that, so no port shows the later release. The probes'
+                       check of the bus reset against the last seven port
+                       samples fails on it (``+test=resets_core`` built with
+                       ``MMTP_PROBES`` on a copy of the RTL with the change).
+top       91, 97, 100  a road clock gate's enable (91, 97) or a lane position
+                       gate's enable (100) stuck at 1. Without a hit in the
                        road's three bins and without a clear, the road's next
                        state equals its present state, and a position register
                        is gated only while it and its next value are zero, so
