@@ -3,18 +3,18 @@ mmtp,bench_hits_per_cycle,8
 mmtp,bench_latency_cycles,35
 mmtp,bench_traffic_end_ns,5333.6
 mmtp,bench_traffic_start_ns,3337.1
-mmtp,cell_area_um2,5684.22
+mmtp,cell_area_um2,5581.89
 mmtp,core_area_um2,113637
 mmtp,die_area_um2,115176
 mmtp,excepted_endpoints,112
 mmtp,exceptions,4
-mmtp,hold_slack_ns,0.011997
+mmtp,hold_slack_ns,0.012058
 mmtp,period_ns,0.7338
-mmtp,power_mw,118.605
-mmtp,setup_slack_ns,0.025654
-mmtp,synth_cells,27661
-mmtp,timed_endpoints,29347
-mmtp,wire_length_um,837522
+mmtp,power_mw,116.841
+mmtp,setup_slack_ns,0.02552
+mmtp,synth_cells,27733
+mmtp,timed_endpoints,29371
+mmtp,wire_length_um,824766
 mmtp_plane_off,bench_hits_per_cycle,8
 mmtp_plane_off,bench_latency_cycles,35
 mmtp_plane_off,bench_traffic_end_ns,5333.6
