@@ -637,8 +637,8 @@ column reads Checks for a section of ``checks/README.rst``.
        sign-off's extraction, and not the leaf step of E1 to E4.
      - 7.1
      - The clock report's skew bound at the top: met on release 1.3's
-       tree (run L3, 22.7 / 22.0 ps), missed on run G4 (27.2 / 26.9 ps,
-       ``signoff/pending``)
+       tree (run L3, 22.7 / 22.0 ps), missed on runs G4 (27.2 / 26.9 ps)
+       and H1 (26.9 / 26.0 ps, ``signoff/pending``)
    * - S5
      - 16 x 280 + 420 is 4,900 cells, not 3,780, and 0.4% of the top's
        regions counted clusters in the bus channels.

@@ -555,3 +555,50 @@ and the flat spread over the tile port registers and the top registers
 that face them is 27.0 ps at SS and 29.0 ps at FF. The four figures are
 listed in ``signoff/pending``. The chip's budgets for the block's ports are
 those of section 2, counted from the mean above.
+
+13 Release 1.5
+==============
+
+Release 1.5 mends three faults of the RTL and lays the top out again. The
+tile is release 1.4's, byte for byte. The ports, pins, outline, LEFs of
+both levels and the tile's views are those of release 1.4, so the chip
+keeps its floorplan and takes new views of the top. The port behaviour that
+changes is that of section 3: a transfer that the control port accepts as
+a core reset begins is now performed and answered, where before it could
+be answered SLVERR. The top's core chains hold six more flip-flops
+(section 7).
+
+The views of release 1.5 are listed below.
+
+================  ======================================================
+View              Release 1.5
+================  ======================================================
+Liberty           the tile's of release 1.4, new for the top
+Netlist           the tile's of release 1.4, new for the top
+GDS               new for the top, holding release 1.4's tile
+SPEF              the tile's of release 1.4, new for the top
+SDC               new stand-alone files of the top
+LEF               release 1.4's files of both levels
+Spare table       the tile's of release 1.4, new for the top
+================  ======================================================
+
+The insertion delays of release 1.5 are listed below, from the final
+layouts' clock figures of run H1, with the tile's own tree behind its clock
+pin.
+
+=============================  =========  =========  =========
+Clock                          SS (ps)    TT (ps)    FF (ps)
+=============================  =========  =========  =========
+core_clk, top's registers      381.1      294.9      249.2
+ctrl_clk, top's registers      394.5      293.3      236.4
+core_clk, tile clock pins      209.2 to   164.2 to   138.9 to
+                               213.0      167.2      143.1
+core_clk, tile's own tree      182.5      138.1      113.8
+=============================  =========  =========  =========
+
+The flat spread over the tile port registers and the top registers that
+face them is 23.5 ps at SS and 20.7 ps at FF, within the bound of the MMTP
+Block Specification, section 7.4. The top's own registers spread 26.9 ps at
+SS and 26.0 ps at FF, over that bound, and both figures stand in
+``signoff/pending``. The chip's budgets for the block's ports are those of
+section 2, counted from the mean above.

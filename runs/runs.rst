@@ -64,6 +64,10 @@ clusters (record in ``runs/release_1_4.rst``). G1's tile failed its power
 goal (4.201 mW) and G2's top its electrical and levels checks; G3 was
 stopped in its recover stage. G4's rows are sign-off's runs with
 ``--record``, both SIGNOFF PASS.
+Rows H1 are release 1.5's layout of the three RTL mends (record in
+``runs/release_1_5.rst``). The tile's row is its whole run with the release
+bars and the record compared, the top's its whole run with ``--record``,
+both SIGNOFF PASS.
 C3 to C6 were judged by the flow's reports. The sign-off folders of C1 and C2 were not
 kept, so their area is not given.
 
@@ -126,6 +130,8 @@ G2      tile    936e741   sign-off     +46.0     0         +13.1  0         0   
 G2      top     65bba7d   sign-off     +26.4     0         +12.1  0         0       37,910     5,550.7
 G4      tile    c30c57e   sign-off     +45.9     0         +13.1  0         0       19,505     3,049.0
 G4      top     c30c57e   sign-off     +25.7     0         +12.0  0         0       38,610     5,684.2
+H1      tile    6d9e952   sign-off     +45.9     0         +13.1  0         0       19,505     3,049.0
+H1      top     6d9e952   sign-off     +25.5     0         +12.1  0         0       38,424     5,581.9
 ======  ======  ========  ===========  ========  ========  =====  ========  ======  =========  ============
 
 2 Records
@@ -149,6 +155,7 @@ skew_trim.rst                     L1 to L3, core skew trimmed after routing
 core_trunk.rst                    F1 to F4
 trial_eco.rst                     trial metal-only change on the spare clusters
 release_1_4.rst                   G1 to G4, release 1.4
+release_1_5.rst                   H1, release 1.5
 road_loop.rst                     road-loop record (generated)
 latency.rst                       latency record (generated)
 road_loop_plane_off.rst           road-loop record of release 1.2 (generated)
