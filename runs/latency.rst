@@ -10,7 +10,7 @@ Latency Report
 ======
 
 Every run of the top's bench was simulated from RTL, with the design's files
-and the bench's own, at commit fadbcdc (clean work tree) on 2026-12-25 19:31
+and the bench's own, at commit 54b4051 (clean work tree) on 2026-12-26 06:04
 UTC. Latency is the bench's count of core cycles from a crossing's last hit
 at the input ports to its last segment word at the output ports, and must be
 at most 40 cycles in every run.

@@ -20,6 +20,13 @@ which later commits leave unchanged. Its tile is byte-equal to release
 power bound that release 1.4 missed. Its core skew still misses by 1.9 ps
 at SS and 1.0 ps at FF (section 4).
 
+The release run, ``make signoff RELEASE=1`` on a clean clone of commit
+54b4051 beside the lock with an empty HOME, rebuilt both levels with final
+DEFs byte-equal to H1's and passed every one of its 21 steps in 100
+minutes on 2026-12-26 (summary in ``runs/signoff/release_1_5_summary.txt``,
+excerpts of both sign-off runs beside it). The clock report read the top's
+skew as pending.
+
 2 Faults and mends
 ==================
 

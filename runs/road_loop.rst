@@ -12,8 +12,8 @@ Road-Loop Report
 Each road loop runs from a road's mask and sum registers back to the same
 road's, inside one tile instance. Its worst path is taken from the flat
 timing of the routed top, with all 16 instances linked to the tile's
-netlist. The record was written at commit fadbcdc (clean work tree) on
-2026-12-25 19:19 UTC.
+netlist. The record was written at commit 54b4051 (clean work tree) on
+2026-12-26 05:52 UTC.
 
 The flat timing reports read are listed below.
 
