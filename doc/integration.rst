@@ -88,11 +88,12 @@ scan_in, scan_out                      shift       both        3,000 ps     6,97
 ========
 
 Both resets are synchronous and active low. They can be asserted and
-released in any order and at any time. The control port accepts a transfer
-only once both resets have ended, and a master may set VALID in the first
-cycle after that. With S the core edge at which ``core_rst_n`` is first
-sampled low, the last ``ctrl_clk`` edge that can accept a transfer is
-S + 2, or S + 1 where S + 2 is not a ``ctrl_clk`` edge. A transfer accepted
+released in any order and at any time. Apart from the first core edges of
+a core reset given below, the control port accepts a transfer only once
+both resets have ended, and a master may set VALID in the first cycle after
+that. With S the core edge at which ``core_rst_n`` is first sampled low,
+the last ``ctrl_clk`` edge that can accept a transfer is S + 2, or S + 1
+where S + 2 is not a ``ctrl_clk`` edge. A transfer accepted
 there is performed and answered, OKAY for a mapped address, by edge S + 7,
 before the register bus takes the reset. The core reset then returns the
 registers to their reset values, and a table entry keeps what was written.

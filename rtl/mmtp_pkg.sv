@@ -30,8 +30,7 @@ package mmtp_pkg;
   // A corrected offset lies in -(W + H) to 2W - 1 - H, so a sum of two lies
   // within +-4W, which SUM_S_BITS holds at every accepted size. A candidate's
   // horizontal sum has one own-bin offset, in -H to W - 1 - H, and at most
-  // three others, so it lies within +-(7W / 2), which 9 bits hold up to
-  // W = 72.
+  // three others, so it lies within +-5W, which 9 bits hold up to W = 51.
   localparam int SUM_S_BITS  = $clog2(BIN_WIDTH) + 3;
   localparam int BCID_BITS   = 12;
   localparam int THR_BITS    = 3;
